@@ -32,6 +32,29 @@ early: build/flow/place.odb
 
 include flow/flow.mk
 include checks/checks.mk
+include checks/clock_check.mk
+include checks/netlist_bench.mk
+
+# Own checks on the routed design, then the sign-off command in both modes. A miss of an own
+# check must stand in signoff/pending under its name.
+ROUTED_CHECKS := four-state scan-shift-final vt-share-final floorplan-check-final clock-check netlist-bench
+.PHONY: signoff own-checks scan-shift-final vt-share-final floorplan-check-final
+signoff: $(FLOW_OUT)/final.gds
+	-CHECKS_OUT=$(CHECKS_OUT) checks/own_checks.sh $(ROUTED_CHECKS); echo $$? > $(CHECKS_OUT)/own_checks.status
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	@test "$$(cat $(CHECKS_OUT)/own_checks.status)" = 0 || { echo "FAIL own checks: see $(CHECKS_OUT)/own_checks.txt"; exit 1; }
+
+own-checks: $(FLOW_OUT)/final.gds
+	CHECKS_OUT=$(CHECKS_OUT) checks/own_checks.sh $(ROUTED_CHECKS)
+
+scan-shift-final: $(FLOW_OUT)/final.odb checks/scan_shift.sh checks/scan_shift_tb.sv checks/scan_netlist.tcl
+	CHECKS_OUT=$(CHECKS_OUT)/final SCAN_ODB=$(FLOW_OUT)/final.odb SCAN_REPORTS=$(FLOW_OUT)/reports checks/scan_shift.sh
+
+vt-share-final: $(FLOW_OUT)/final.odb checks/vt_share.tcl
+	$(MAKE) --no-print-directory vt-share VT_ODB=$(FLOW_OUT)/final.odb
+
+floorplan-check-final: $(FLOW_OUT)/final.odb flow/check_floorplan.tcl
+	CHECK_DESIGN=$(FLOW_OUT)/final.odb $(OPENROAD) -log $(CHECKS_OUT)/floorplan_check_final.log flow/check_floorplan.tcl
 
 # Everything CI runs on a landing
 ci: model-check function place constraints-check early floorplan-check four-state scan-shift vt-share

@@ -306,6 +306,13 @@ behind the kem_clock_gate wrapper, with its test enable on scan_en. A gate's ena
 or the group's region reset, so every gated flip-flop sees a reset while its phase is idle. The minimum reset
 lengths in the specification follow from this and from the handshake registers (2 cycles of each clock).
 
+Levels
+------
+
+tiber_kem is one flat level. It is synthesized, placed and routed as a whole, and no part of it is hardened as a
+partition with timing views of its own. The sign-off command times the whole layout flat, so the flat timing
+across a hierarchy that a partitioned design needs does not apply.
+
 Timing budget
 -------------
 
@@ -332,6 +339,25 @@ At SS with 27 ps of setup uncertainty and 5% on-chip variation, a stage has abou
 A macro read costs 218 ps, or 240 ps with the 10% derate on the typical-only view, which leaves about 480 ps of wire
 from the macro pins to the bank output register in the channel. No register-to-register path is planned above
 about 550 ps at synthesis, so that placement, scan (about 18 ps a path) and the clock tree fit in the rest.
+
+The clock trees are held to three figures of their own at every corner, measured on the routed, extracted layout
+with one corner loaded at a time (make clock-check):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+   * - core_clk mean insertion delay at the registers, SS
+     - 550 ps
+   * - core_clk skew over the registers (latest minus earliest), every corner
+     - 177.8 ps (20% of the period)
+   * - axi_clk skew over the registers, every corner
+     - 177.8 ps (10% of the period)
+
+The insertion limit keeps the part of the tree that on-chip variation acts on near the budget above, since only
+the branches below the last shared buffer of a path count. The sign-off command holds the port registers within 5%
+of the period of their clock's mean arrival, and the clock-pin slew within 60 ps at TT.
 
 Floorplan
 ---------

@@ -1,4 +1,4 @@
-# Floorplan and scan check of the placed tiber_kem
+# Floorplan and scan check of the placed or routed tiber_kem
 
 set platform $::env(PLATFORM_DIR)
 set design [expr {[info exists ::env(CHECK_DESIGN)] ? $::env(CHECK_DESIGN) : "$::env(FLOW_OUT)/scan.odb"}]
@@ -51,15 +51,21 @@ set aspect [expr {double([$die dx]) / [$die dy]}]
 result outline [expr {abs($aspect - 1.4) <= 0.01}] \
   "die [um [$die dx]] x [um [$die dy]] um, aspect [format %.3f $aspect] (1.40 +- 0.01, east-west)"
 
-# Utilization of the core by cells, taps and macros: the 50% start plus placement, repair and scan growth
+# Utilization of the core by cells, taps and macros: the 50% start plus placement, repair and scan growth.
+# Filler cells of a routed database take the rest of the rows, so they are left out of the area.
 set low 0.45
 set high 0.60
 set area 0.0
 set macros {}
 set cells {}
+set fillers 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  if {[$master getType] ne "CORE_SPACER"} {
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  } else {
+    incr fillers
+  }
   if {[$master isBlock]} {
     lappend macros $inst
   } else {
@@ -68,7 +74,8 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {$area / ([$core dx] * double([$core dy]))}]
 result utilization [expr {$utilization >= $low && $utilization <= $high}] \
-  [format "%.1f%% of the core (band %.0f%% to %.0f%%)" [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}]]
+  [format "%.1f%% of the core (band %.0f%% to %.0f%%), %d filler cells left out" [expr {100 * $utilization}] \
+  [expr {100 * $low}] [expr {100 * $high}] $fillers]
 
 # Macro halos of at least 1 um, and no cell inside one
 set min_halo [expr {round(1.0 * $dbu)}]
@@ -230,26 +237,58 @@ result port_edges [expr {![llength $misplaced]}] \
 
 # Signals on M1 to M7, the supply mesh on M8 and M9
 set top_signal [$tech findLayer M7]
+set top_level [$top_signal getRoutingLevel]
 set high_signals {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   foreach pin [$bterm getBPins] {
     foreach box [$pin getBoxes] {
-      if {[[$box getTechLayer] getRoutingLevel] > [$top_signal getRoutingLevel]} {
+      if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
         lappend high_signals [$bterm getName]
       }
     }
   }
 }
+
+# Decode the routed wires of every signal net, taking each via at its upper layer
+set decoder [odb::dbWireDecoder]
+set layer_ops [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+  $odb::dbWireDecoder_VWIRE]
+set routed 0
+puts "check: reading the signal wires"
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
+  set highest 0
   set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > [$top_signal getRoutingLevel]} {
-      lappend high_signals [$net getName]
-      break
+  if {$wire ne "NULL"} {
+    incr routed
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_TECH_VIA} {
+        set level [[[$decoder getTechVia] getTopLayer] getRoutingLevel]
+      } elseif {$op == $odb::dbWireDecoder_VIA} {
+        set level [[[$decoder getVia] getTopLayer] getRoutingLevel]
+      } elseif {$op in $layer_ops} {
+        set level [[$decoder getLayer] getRoutingLevel]
+      } else {
+        continue
+      }
+      set highest [expr {max($highest, $level)}]
     }
+  }
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia]} {
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getBlockVia]}]
+        set level [[$via getTopLayer] getRoutingLevel]
+      } else {
+        set level [[$shape getTechLayer] getRoutingLevel]
+      }
+      set highest [expr {max($highest, $level)}]
+    }
+  }
+  if {$highest > $top_level} {
+    lappend high_signals [$net getName]
   }
 }
 set setting [$block getMaxRoutingLayer]
@@ -259,8 +298,8 @@ if {$setting <= 0} {
   close $script
   set setting [[$tech findLayer $top_name] getRoutingLevel]
 }
-result signal_layers [expr {$setting == [$top_signal getRoutingLevel] && ![llength $high_signals]}] \
-  "top signal layer M$setting, [llength $high_signals] signal pins or wires above M7[examples $high_signals]"
+result signal_layers [expr {$setting == $top_level && ![llength $high_signals]}] \
+  "top signal layer M$setting, $routed routed nets, [llength $high_signals] signal pins or nets above M7[examples $high_signals]"
 set supply_faults {}
 foreach name {VDD VSS} {
   set net [$block findNet $name]

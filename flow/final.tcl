@@ -3,7 +3,7 @@
 set corners {slow fast typical}
 source flow/kit.tcl
 set out $::env(FLOW_OUT)
-read_db $out/route.odb
+read_db $out/eco.odb
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set reports $out/reports
@@ -38,14 +38,18 @@ write_def $out/final.def
 write_verilog $out/final.v
 puts "final: wrote $out/final.odb, final.def and final.v"
 
-# Pick the port budgets' reference registers on estimated wires, then time on extracted ones
-estimate_parasitics -placement
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
+# Extract, then read the SDC so that the port budgets' reference registers are picked on the
+# extracted wires, as at sign-off. Read the SPEF again after it, because the SDC's port loads
+# are timed wrongly until then.
 puts "final: extracting"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/final.spef
+foreach corner $corners {
+  read_spef -corner $corner $out/final.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
 foreach corner $corners {
   read_spef -corner $corner $out/final.spef
 }

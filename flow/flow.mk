@@ -13,10 +13,13 @@ export RTL_FILES
 
 OPENROAD := openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
+# The post-route repair reroutes the whole block, on twice the threads
+ECO_THREADS := 8
+
 # Add each stage's wall time to one file
 TIMED = /usr/bin/time -a -o $(FLOW_OUT)/logs/stage_times.txt -f "$(@F) %e s"
 
-.PHONY: synth floorplan pdn place scan floorplan-check constraints-check placement-picture cts groute route final layout-picture
+.PHONY: synth floorplan pdn place scan floorplan-check constraints-check placement-picture cts groute route eco final layout-picture
 
 synth: $(FLOW_OUT)/synth.v
 floorplan: $(FLOW_OUT)/floorplan.odb
@@ -26,6 +29,7 @@ scan: $(FLOW_OUT)/scan.odb
 cts: $(FLOW_OUT)/cts.odb
 groute: $(FLOW_OUT)/groute.odb
 route: $(FLOW_OUT)/route.odb
+eco: $(FLOW_OUT)/eco.odb
 final: $(FLOW_OUT)/final.gds
 
 $(FLOW_OUT)/synth.v: $(RTL_FILES) flow/synth.tcl $(FUNC_SDC)
@@ -54,7 +58,13 @@ $(FLOW_OUT)/groute.odb: $(FLOW_OUT)/cts.odb flow/groute.tcl flow/report.tcl flow
 $(FLOW_OUT)/route.odb: $(FLOW_OUT)/groute.odb flow/route.tcl flow/kit.tcl
 	$(TIMED) $(OPENROAD) -log $(FLOW_OUT)/logs/route.log flow/route.tcl
 
-$(FLOW_OUT)/final.odb: $(FLOW_OUT)/route.odb flow/final.tcl flow/report.tcl flow/kit.tcl $(FUNC_SDC)
+$(FLOW_OUT)/route.spef: $(FLOW_OUT)/route.odb flow/extract.tcl
+	EXTRACT_DB=$< EXTRACT_SPEF=$@ $(TIMED) $(OPENROAD) -log $(FLOW_OUT)/logs/extract.log flow/extract.tcl
+
+$(FLOW_OUT)/eco.odb: $(FLOW_OUT)/route.odb $(FLOW_OUT)/route.spef flow/eco.tcl flow/report.tcl flow/kit.tcl $(FUNC_SDC)
+	$(TIMED) openroad -no_init -no_splash -threads $(ECO_THREADS) -exit -log $(FLOW_OUT)/logs/eco.log flow/eco.tcl
+
+$(FLOW_OUT)/final.odb: $(FLOW_OUT)/eco.odb flow/final.tcl flow/report.tcl flow/kit.tcl $(FUNC_SDC)
 	$(TIMED) $(OPENROAD) -log $(FLOW_OUT)/logs/final.log flow/final.tcl
 
 # Point the technology file at the LEFs from the DEF's folder, where KLayout looks for them

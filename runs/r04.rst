@@ -82,4 +82,42 @@ The misses come from clock skew, which the estimate at the clock tree understate
 The worst paths are the sparse add into the write data of acc_a0, res_tready into res_tdata, and bank s read data
 into lane 3 of product B. The next run needs a post-route repair stage on the extracted parasitics, the port-register
 balancing redone on routed clock wires, and repeaters on the SRAM clock branches. The same flow run twice gave the
-same figures. The sign-off command was not run on this database.
+same figures.
+
+Sign-off run
+------------
+
+The sign-off command then ran every check on this database in both modes (`signoff run`, 8 cores, 79 minutes),
+after scan was listed as inserted at layout and the lockup latch as an allowed latch. The verdict was SIGNOFF FAIL,
+with 22 checks passing, among them equiv, rtl, lvs, drc, routing, placement, grid, crossings, sdc, constrained,
+exceptions, coverage (99.4% of lines, 98.8% of branches) and mutants. The failures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Finding
+   * - gatesim
+     - every run failed from two of the random starts at edge 1, before reset had acted: the bench followed a result
+       handshake from the power-up state of res_tvalid. The bench now follows handshakes only once the reset has
+       acted, and gatesim then passed 20 of 20 on the same netlists.
+   * - structure
+     - 36 unread register-file inputs and 3 constant response bits, all as the register map has them; now listed
+       under [[allow]] with their reasons.
+   * - slack
+     - setup -37.1 ps at SS (res_tready to res_tdata[124]), hold -29.1 / -27.9 / -26.5 ps at SS / TT / FF
+       (bank s read data of lane 3 into the lane's station), in func and in shift.
+   * - clocks
+     - port registers up to 124.5 ps from the mean at SS (388 of 898 over 44.4 ps), 59 over at TT and 20 at FF;
+       clock-pin slew 69.8 ps at TT (33 pins over 60 ps).
+   * - electrical
+     - 1,018 pins over the 320 ps slew limit at SS, most of them loads of select nets such as one BUFx10 that drives
+       100 gates (393 ps); one output at 24.2 fF against 23.0 fF.
+   * - ir
+     - static drop 5.04% on VDD (35.3 mV at a clock buffer of product A) and 3.84% on VSS, against 3%, with the
+       block's 15 M9 straps of each net as ideal supplies.
+   * - record
+     - runs/signoff.csv did not exist yet.
+
+The setup figure is 17 ps worse than the flow's own final report, because the sign-off command picks the port
+budgets' reference registers on the extracted wires, and the final stage picked them on estimated ones.

@@ -22,3 +22,33 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# scan chains are stitched into the placed database, so only the layout has them
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the 16 chains stitched by location after placement"
+
+# lockup latch where chain 3 passes from core_clk to axi_clk flops
+[[allow]]
+what = "latch"
+names = ["scan_lockup_3"]
+reason = "a negative-level latch holds the last core_clk bit of chain 3 for the axi_clk flops that follow it in shift"
+
+# register file inputs that the register map leaves unused
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]", "axil_wdata[3]", "axil_wdata[4]",
+  "axil_wdata[5]", "axil_wdata[6]", "axil_wdata[7]", "axil_wdata[8]", "axil_wdata[9]", "axil_wdata[10]",
+  "axil_wdata[11]", "axil_wdata[12]", "axil_wdata[13]", "axil_wdata[14]", "axil_wdata[15]", "axil_wdata[16]",
+  "axil_wdata[17]", "axil_wdata[18]", "axil_wdata[19]", "axil_wdata[20]", "axil_wdata[21]", "axil_wdata[22]",
+  "axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]",
+  "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]", "axil_wstrb[1]", "axil_wstrb[2]", "axil_wstrb[3]"]
+reason = "address bits 1:0 are ignored; CONTROL, the only writable register, has fields in wdata[2:0] and takes wstrb[0] alone"
+
+# response codes that never occur
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]", "axil_rresp[1]"]
+reason = "writes answer OKAY or SLVERR, so bresp[0] is always 0, and every read answers OKAY"

@@ -653,14 +653,15 @@ module tiber_kem_tb;
     end
 
     // Follow handshakes, the result port first, so that an index beat taken
-    // with the m' beat counts in the new WAIT
+    // with the m' beat counts in the new WAIT. Before the first reset has acted
+    // the flops hold whatever they powered up with, and no handshake counts.
     if (flops_in_reset) begin
       if (core_checks_on) begin
         model_core_reset();
       end
       result_was_valid = 1'b0;
       result_was_taken = 1'b0;
-    end else begin
+    end else if (core_checks_on) begin
       if (ld_tvalid && ld_tready === 1'b1) begin
         model_load_beat(ld_tdata, ld_tdest, ld_tlast, edge_number);
       end
