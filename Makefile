@@ -38,16 +38,20 @@ include checks/netlist_bench.mk
 # Own checks on the routed design, then the sign-off command in both modes. A miss of an own
 # check must stand in signoff/pending under its name.
 ROUTED_CHECKS := four-state scan-shift-final vt-share-final floorplan-check-final clock-check netlist-bench
-.PHONY: signoff own-checks scan-shift-final vt-share-final floorplan-check-final
+.PHONY: signoff own-checks worst-paths scan-shift-final vt-share-final floorplan-check-final
 signoff: $(FLOW_OUT)/final.gds
 	-CHECKS_OUT=$(CHECKS_OUT) checks/own_checks.sh $(ROUTED_CHECKS); echo $$? > $(CHECKS_OUT)/own_checks.status
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 	@test "$$(cat $(CHECKS_OUT)/own_checks.status)" = 0 || { echo "FAIL own checks: see $(CHECKS_OUT)/own_checks.txt"; exit 1; }
 
+# Copy the worst paths of the last full sign-off run into runs/
+worst-paths:
+	$(PYTHON) flow/worst_paths.py build/signoff/tiber_kem > runs/worst_paths.txt
+
 own-checks: $(FLOW_OUT)/final.gds
 	CHECKS_OUT=$(CHECKS_OUT) checks/own_checks.sh $(ROUTED_CHECKS)
 
-scan-shift-final: $(FLOW_OUT)/final.odb checks/scan_shift.sh checks/scan_shift_tb.sv checks/scan_netlist.tcl
+scan-shift-final: $(FLOW_OUT)/final.odb checks/scan_shift.sh checks/ICGx4_ASAP7_75t_L.v checks/scan_shift_tb.sv checks/scan_netlist.tcl
 	CHECKS_OUT=$(CHECKS_OUT)/final SCAN_ODB=$(FLOW_OUT)/final.odb SCAN_REPORTS=$(FLOW_OUT)/reports checks/scan_shift.sh
 
 vt-share-final: $(FLOW_OUT)/final.odb checks/vt_share.tcl

@@ -63,7 +63,7 @@ awk '
 # Compile the netlist with the cell and macro models
 echo "scan-shift: compiling $netlist with Icarus Verilog"
 iverilog -g2012 -s scan_shift_tb -I "$out" -o "$out/scan_shift.vvp" checks/scan_shift_tb.sv "$netlist" \
-  "$out/scan_cells.v" checks/ICGx1_ASAP7_75t_L.v checks/fakeram_256x128.v checks/fakeram_256x64.v \
+  "$out/scan_cells.v" checks/ICGx1_ASAP7_75t_L.v checks/ICGx4_ASAP7_75t_L.v checks/fakeram_256x128.v checks/fakeram_256x64.v \
   > "$out/scan_shift_compile.log" 2>&1 || { head -20 "$out/scan_shift_compile.log"; fail "the netlist does not compile"; }
 
 # Shift, passing plusargs through

@@ -413,6 +413,30 @@ registers. A pair is 2 x 16.72 + 15 = 48.4 um wide.
 The east edge is the densest, at 0.5 um of edge a pin. Signals use M1 to M7. The grid is a mesh on M8 and M9 joined
 to the rails and to each macro's M4 supply straps through M5 to M7, with the block's supply pins on M9.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 16bb9c0, the RTL of runs r04 to r06, and rtl/ has not changed since. The first
+sign-off runs asked for no RTL change: their misses are in timing, the clock tree and the power grid, and the
+bench fault that gatesim found was in the bench. From here on an RTL change needs a reason from a report, a review
+or a failing test, and is listed in this section with that reason.
+
+The outline is fixed with the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Die width
+     - Die height
+     - Die area
+     - Aspect
+     - Utilization
+   * - 325.62 um
+     - 233.01 um
+     - 75,873 um2
+     - 1.397:1, long side east-west
+     - 50.0% placed, 53.7% after the post-route repair (r06)
+
 Verification
 ------------
 
@@ -436,6 +460,10 @@ which no control output is unknown from the edge at which each reset clears the 
 scan shift simulation that passes a pattern through each of the 16 chains of the placed, stitched netlist
 (make scan-shift); and the SLVT share of the placed cells (make vt-share).
 
-What has not run yet: gate-level simulation of the synthesized and final netlists under the sign-off command, the
-four-state simulation on a netlist, and the netlist bench that shows both fixed latencies. They come with the first
-full pass to GDS.
+make signoff runs them again on the routed design, with three more: the floorplan and routing-layer check on the
+final database, the clock insertion and skew figures above at each corner (make clock-check), and the bench's
+workload run on the final netlist from all-zero and all-one starts, which must show the 7-cycle path and the
+2-cycle feedthrough (make netlist-bench). Each of these checks was seen to fail on a bad input: a moved macro and
+an M8 wire in a copy of the database, a missing or partial SPEF and a tightened limit, an added register stage on
+one feedthrough bit, and a netlist cell without a model. The sign-off command's own gate-level simulation runs every
+bench run on the synthesized and final netlists from random starts as well.

@@ -85,9 +85,11 @@ proc clock_branch {net} {
 }
 
 # Move each port register whose clock arrives more than 28 ps from the mean at any corner onto
-# a nearby net of its own gated branch that arrives nearer the mean at every corner. The
-# candidates are the leaf nets of registers within 30 um and the nets one buffer above them.
-# The sign-off window is 44 ps, and the rest is left for the rerouted leaf wires.
+# a nearby net of its own gated branch that arrives at least 5 ps nearer the mean at every
+# corner. The candidates are the leaf nets of registers within 30 um and the nets one buffer
+# above them. A net takes at most four moved registers, because a bus of registers moved onto
+# one net overloaded it in an earlier run (216 ps of slew). The sign-off window is 44 ps, and
+# the rest is left for the rerouted leaf wires.
 set port_limit 28e-12
 set reach [expr {30 * $dbu}]
 set port_registers [port_registers]
@@ -131,6 +133,7 @@ puts "$stage: [dict size $candidates] candidate clock nets"
 
 set moved 0
 set stuck {}
+set added {}
 foreach place $places {
   lassign $place inst x y times name
   if {![dict exists $port_registers $name]} continue
@@ -143,7 +146,8 @@ foreach place $places {
     lassign $candidate net net_x net_y net_times
     if {abs($net_x - $x) + abs($net_y - $y) > $reach || $net eq $own_net} continue
     set off [worst_offset $net_times]
-    if {$off >= $best_off || [clock_branch $net] ne $branch} continue
+    if {$off >= $best_off - 5e-12 || [clock_branch $net] ne $branch} continue
+    if {[dict exists $added $net_name] && [dict get $added $net_name] >= 4} continue
     set best_net $net
     set best_off $off
   }
@@ -153,6 +157,7 @@ foreach place $places {
   }
   dict set touched_nets [$own_net getName] 1
   dict set touched_nets [$best_net getName] 1
+  dict incr added [$best_net getName]
   [$inst findITerm CLK] disconnect
   [$inst findITerm CLK] connect $best_net
   puts [format "$stage: %s moved from %.1f to about %.1f ps off the mean" $name \
@@ -239,16 +244,21 @@ puts "$stage: $changed new or resized cells, [dict size $touched_nets] nets chan
 
 # Route every signal net again along the updated guides. Rerouting only the changed nets
 # between the old wires stopped the router with DRT-1231 (a pin without access) on untouched
-# cells beside new ones.
+# cells beside new ones. The clock nets that the repair left alone keep their wires, so that
+# the extracted clock arrivals that the repair worked from still hold.
 global_route -end_incremental -allow_congestion
 set unrouted 0
+set kept 0
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr unrouted
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  if {[$net getSigType] eq "CLOCK" && ![dict exists $touched_nets [$net getName]]} {
+    incr kept
+    continue
   }
+  odb::dbWire_destroy [$net getWire]
+  incr unrouted
 }
-puts "$stage: $unrouted nets unrouted"
+puts "$stage: $unrouted nets unrouted, $kept clock nets kept"
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1
 puts "$stage: [drt::detailed_route_num_drvs] violations after detailed routing"

@@ -86,7 +86,7 @@ $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.odb $(FLOW_OUT)/klayout.lyt
 PICTURE_SOURCE ?= $(FLOW_OUT)/final.gds
 layout-picture: $(PICTURE_SOURCE) $(FLOW_OUT)/klayout.lyt
 	klayout -zz -rd source=$(PICTURE_SOURCE) -rd tech=$(FLOW_OUT)/klayout.lyt \
-	  -rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd output=$(FLOW_OUT)/reports/layout.png -r flow/picture.py
+	  -rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd output=runs/layout.png -r flow/picture.py
 
 # Hold the placed design to the floorplan and scan targets
 floorplan-check: $(FLOW_OUT)/scan.odb
@@ -103,7 +103,7 @@ constraints-check: $(FLOW_OUT)/place.odb
 	fi
 	@echo "PASS sdc: every constraint matches an object"
 
-# Render the placed design (macros, cell density, pins) into runs/layout.png
+# Render the placed design (macros, cell density, pins) into runs/placement.png
 placement-picture: $(FLOW_OUT)/place.odb flow/placement_dump.tcl flow/placement_picture.py
 	$(OPENROAD) -log $(FLOW_OUT)/logs/placement_dump.log flow/placement_dump.tcl
-	klayout -zz -rd source=$(FLOW_OUT)/reports/placement_dump.txt -rd output=runs/layout.png -r flow/placement_picture.py
+	klayout -zz -rd source=$(FLOW_OUT)/reports/placement_dump.txt -rd output=runs/placement.png -r flow/placement_picture.py

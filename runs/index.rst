@@ -53,3 +53,21 @@ routing and detailed routing. Area is the standard-cell area from the placement 
      - 0
      - 0
      - 15,318
+   * - r05
+     - r04's routed database through the first post-route repair stage
+     - GDS (extracted, three corners); sign-off run stopped after 12 of its timing and layout checks
+     - -34.6
+     - -110
+     - -57.0 (FF)
+     - 0
+     - 0
+     - 15,424
+   * - r06
+     - r04's routed database through the post-route repair with the load cap and kept clock wires
+     - GDS (extracted, three corners); full sign-off run in func and shift
+     - -17.0
+     - -178
+     - -23.8 (FF)
+     - 0
+     - 0
+     - 15,450
