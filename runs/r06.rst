@@ -71,5 +71,28 @@ Keeping the clock wires made the repair's estimate hold much better: hold at SS 
   159 ps, and routing added the rest, with the south-west registers 40 to 60 ps later and the east ones 15 to 30 ps
   earlier than estimated.
 
-The sign-off run on this database and its misses are in signoff/pending; the figures of its report are in
-runs/signoff.csv.
+Sign-off run
+------------
+
+`signoff run signoff/tiber_kem.toml -j 12 --record` on this database took 89 minutes. The verdict was SIGNOFF FAIL:
+24 checks passed (among them gatesim, 20 of 20 runs, structure, equiv, rtl, lvs, drc, routing, crossings, sdc,
+constrained, exceptions and goals), and four failed:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.017831 ns, ld_tdata[71] to u_load_if.arrival_data[71]$_DFFE_PP_/D; 17 of 31537 endpoints miss
+   fail hold/func/FF: -0.023755 ns, u_load_if.arrival_data[11]$_DFFE_PP_/QN to u_load_if.arrival_data[4]$_DFFE_PP_/SI; 32 miss
+   fail port_skew/func/SS/core_clk: 0.087064 ns (at most 0.044445); 224 of 898 port registers over
+   fail slew/func/TT: 72.398 ps (at most 60), u_feedthrough.entry_data[164]$_DFF_P_/CLK; 38 of 14556 pins over
+   fail slew/func/SS: 95 pins over; worst place10795/A 0.3705 ns (at most 0.32)
+   fail capacitance/func/SS: 1 pins over; worst _125723_/Y 23.84 fF (at most 23.04)
+   fail drop/VDD: 5.0386 % (at most 3), 35.3 mV at clkbuf_3_2_0_clk_product_a (64.476, 144.99)
+   fail drop/VSS: 3.8424 % (at most 3), 26.9 mV at place12131 (82.458, 163.08)
+
+Hold and setup agree with the final stage's report to 0.8 ps. The hold misses are the same in func and shift. The
+clock-pin slew miss sits on the feedthrough's entry stage, whose leaf drivers the stage's slew fix did not resize;
+why its own measurement stayed under 55 ps there has not been found yet. Every failing item is in signoff/pending, written after the run; the run
+was not repeated with the list. The project's own checks on this database: four-state, scan shift through all 16
+chains of the final netlist, SLVT share (0%), the floorplan and routing-layer check and the netlist bench (7 and 2
+cycles) passed; the clock check failed on the core_clk skew at SS (216.0 ps against 177.8 ps). The worst paths are
+in runs/worst_paths.txt, and the figures in runs/signoff.csv.

@@ -7,33 +7,43 @@ Chien search), hands m' to the hash engine, takes back the supports r1, r2 and e
 bit. Control is an AXI4-Lite register file at half the core clock. The block also carries the key-store DMA's
 265-bit feedthrough in two register stages.
 
-![Placed layout](runs/layout.png)
+![Routed layout, run r06](runs/layout.png)
+
+The routed layout of run r06 (M3 to M7 over the SRAMs). The placement picture of run r04 is runs/placement.png.
 
 ## Status
 
-The design is not signed off. The trial netlist is closed: the full-size RTL passes its bench, coverage and
-mutants under the sign-off command, and the placed design meets setup at SS with scan flops. The first pass reached a
-routed GDS (run r04), and the sign-off command ran on it in both modes with the verdict SIGNOFF FAIL (runs/r04.rst).
-A post-route repair stage has been added to the flow since, and RTL freeze has not been declared. The figures below
-come from commit 16bb9c0 (bench, coverage, mutants, synthesis) and from runs r02 to r04 (runs/index.rst), r04 being
-the RTL of commit 16bb9c0.
+The design is not signed off. The full-size design has been through the whole flow to GDS, with scan, clock trees,
+a post-route repair and fill, and the sign-off command has run on it in both modes (run r06). Its verdict was
+SIGNOFF FAIL, with 24 checks passing and four failing: slack, clocks, electrical and ir. Each of their failing items
+was listed in signoff/pending after the run, which has not been repeated with the list. The own clock check's miss
+stands there too. The RTL is frozen at commit 16bb9c0, and the outline with it (doc/plan.rst, RTL freeze).
+
+Figures come from commit 16bb9c0 for the RTL and from run r06 (runs/index.rst, runs/r06.rst) for the layout, which
+the flow of this commit rebuilds. runs/signoff.csv holds the sign-off figures of r06, as `signoff run --record`
+wrote them, and runs/worst_paths.txt the worst paths of both modes (make worst-paths).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Decapsulation cycles at 4 lanes | at most 8,000 | 6,529 in the bench (CYCLES register 6,242) | bench, workload run |
+| Decapsulation cycles at 4 lanes | at most 8,000 | 6,529 in the bench (CYCLES register 6,242) | sign-off run, bench |
 | Decapsulations per second | about 140,000 | 172,300 | from the bench figure at 888.9 ps |
-| Lane-bank read address to accumulator write | at most 7 cycles | 7 | bench, every pass |
-| Feedthrough, edge to edge | exactly 2 cycles | 2 | bench, every cycle |
-| Bench, coverage, mutants | pass | pass (10 runs; 99.4% of lines, 98.8% of branches; 1 equivalent survivor) | sign-off run on r04 |
-| Cells | about 50,000 (ceiling 100,000) | 98,138 at synthesis, 105,024 placed | sign-off run on r04 |
-| Outline | 1.4:1, long side east-west | 325.62 x 233.01 um (75,873 um2) | r04 |
-| Utilization | 50% start | 50.0% at placement, 53.5% routed | r04 |
-| Setup and hold at SS and FF, routed | met in both modes | not met: setup -37.1 ps (SS), hold -29.1 ps (SS), -26.5 ps (FF) | sign-off run on r04 |
-| Port registers near the mean clock arrival | within 44.4 ps | 124.5 ps at SS, 388 of 898 over | sign-off run on r04 |
-| Clock-pin slew at TT | at most 60 ps | 69.8 ps, 33 pins over | sign-off run on r04 |
-| Static IR drop | within 3% | 5.04% on VDD, 3.84% on VSS | sign-off run on r04 |
-| Routing, DRC, LVS | clean | 0 router violations; drc and lvs pass | sign-off run on r04 |
-| SLVT share | at most 35% | 0% (LVT only) | synthesis |
+| Lane-bank read address to accumulator write | at most 7 cycles | 7, on the RTL and on the final netlist | bench; make netlist-bench on r06 |
+| Feedthrough, edge to edge | exactly 2 cycles | 2, on the RTL and on the final netlist | bench; make netlist-bench on r06 |
+| Bench, coverage, mutants, gate-level simulation | pass, 90% of lines and branches | pass (99.4% of lines, 98.8% of branches; 1 equivalent survivor; 20 of 20 netlist runs) | sign-off run on r06 |
+| Equivalence, RTL match, crossings, structure | pass | pass | sign-off run on r06 |
+| Cells | about 50,000 (ceiling 100,000) | 98,138 at synthesis, 106,210 routed | sign-off run on r06 |
+| Outline | 1.4:1, long side east-west | 325.62 x 233.01 um (75,873 um2, 1.397:1) | r06 |
+| Utilization | 50% start | 50.0% at placement, 53.7% routed | r04, r06 |
+| Setup and hold at SS and FF, routed | met in both modes | not met: setup -17.8 ps at SS (17 endpoints); hold -5.2 ps at SS, -14.6 at TT, -23.8 at FF (32 endpoints at FF), in func and shift | sign-off run on r06 |
+| Port registers near the mean clock arrival | within 44.4 ps | not met: 87.1 ps at SS, 224 of 898 over at SS, 3 at TT and FF | sign-off run on r06 |
+| Clock-pin slew at TT | at most 60 ps | not met: 72.4 ps, 38 pins over | sign-off run on r06 |
+| Slew and capacitance | Liberty and SDC limits | not met: 95 pins over the 320 ps slew limit at SS, one output at 23.8 fF against 23.04 fF | sign-off run on r06 |
+| core_clk skew, every corner | at most 177.8 ps | 216.0 ps at SS (miss), 128.9 at FF, 160.4 at TT | make clock-check on r06 |
+| core_clk insertion at SS | at most 550 ps | 528.2 ps | make clock-check on r06 |
+| Static IR drop | within 3% | not met: 5.04% on VDD, 3.84% on VSS | sign-off run on r06 |
+| Routing, DRC, LVS | clean | 0 router violations; routing, drc and lvs pass | sign-off run on r06 |
+| SLVT share | at most 35% | 0% (LVT only) | make vt-share-final on r06 |
+| Scan shift through every chain | 16 chains | 16 of 16 on the final netlist | make scan-shift-final on r06 |
 
 ## Documents
 
@@ -48,10 +58,11 @@ The test command, which CI runs on every landing, is:
 
     make ci
 
-It runs the reference model's checks, the bench, coverage and mutants under the sign-off command, the flow through
+It runs the reference model's checks, the bench, coverage (at least 90% of lines and of branches) and mutants
+under the sign-off command, the flow through
 placement and scan stitching, the constraint and macro check, the sign-off command's early checks on the placed
 database, the floorplan and scan check, the four-state reset simulation, the scan shift simulation and the SLVT
-count. It took 25.5 minutes on a clean clone. Single steps are `make model-check`, `make bench`, `make function`,
+count. It took 33 minutes on a clean clone of commit 09d46cd, beside a flow run. Single steps are `make model-check`, `make bench`, `make function`,
 `make synth`, `make floorplan`, `make pdn`, `make place`, `make scan`, `make constraints-check`, `make early`,
 `make floorplan-check`, `make four-state`, `make scan-shift` and `make vt-share`. The later stages are `make cts`,
 `make groute`, `make route`, `make eco` (extraction and repair on the routed database, then a new detailed route)
@@ -61,7 +72,10 @@ and `make final`, and `make placement-picture` redraws the placement picture.
 simulation, scan shift through every chain of the final netlist, SLVT share, floorplan and routing layers, clock
 insertion and skew at each corner, and the bench on the final netlist for both fixed latencies), then
 `signoff run signoff/tiber_kem.toml` in both modes. A miss of an own check must stand in signoff/pending under the
-check's name, and the target fails otherwise. `make cases` regenerates the test
+check's name, and the target fails otherwise. It takes about four hours on 8 cores. It has not yet run as one
+command from a clean checkout: run r06 was built stage by stage with the scripts of this commit, and its own checks
+and sign-off run were started by hand on its database. `make worst-paths` copies the worst paths of the last full
+sign-off run into runs/worst_paths.txt. `make cases` regenerates the test
 cases from the reference model. Results go to build/.
 
 Tools that the project needs, all installed on the build machine: the `signoff` command (the project's sign-off),
