@@ -4,6 +4,8 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/tiber_kem.toml
 THREADS ?= 4
+# Extra arguments of the full sign-off run, for example SIGNOFF_ARGS="--release --record"
+SIGNOFF_ARGS ?=
 export TMPDIR := /tmp
 
 .PHONY: all ci cases model-check bench function early clean
@@ -43,7 +45,7 @@ ROUTED_CHECKS := four-state scan-shift-final vt-share-final floorplan-check-fina
 .PHONY: signoff own-checks worst-paths scan-shift-final vt-share-final floorplan-check-final
 signoff: $(FLOW_OUT)/final.gds views
 	-CHECKS_OUT=$(CHECKS_OUT) checks/own_checks.sh $(ROUTED_CHECKS); echo $$? > $(CHECKS_OUT)/own_checks.status
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 	@test "$$(cat $(CHECKS_OUT)/own_checks.status)" = 0 || { echo "FAIL own checks: see $(CHECKS_OUT)/own_checks.txt"; exit 1; }
 
 # Copy the worst paths of the last full sign-off run into runs/

@@ -5,10 +5,19 @@ set out $::env(FLOW_OUT)
 set sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
 set passed 0
 set failed 0
+# CLOCK_ITEMS, when set, names the items that decide this run (for example "parasitics"); the
+# others are printed as not judged. An item named there that is never measured fails.
+set judged [expr {[info exists ::env(CLOCK_ITEMS)] ? $::env(CLOCK_ITEMS) : ""}]
+set seen {}
 
 # Record one result
 proc result {name ok detail} {
-  global passed failed corner
+  global passed failed corner judged seen
+  if {$judged ne "" && $name ni $judged && $name ni {corner inputs}} {
+    puts "NOT JUDGED $name $corner: $detail (this run judges only: $judged)"
+    return
+  }
+  lappend seen $name
   if {$ok} {
     incr passed
     puts "PASS $name $corner: $detail"
@@ -28,7 +37,13 @@ proc examples {names} {
 
 # Close the session with the count
 proc finish {} {
-  global passed failed
+  global passed failed judged seen corner
+  foreach name $judged {
+    if {$name ni $seen} {
+      incr failed
+      puts "FAIL $name $corner: not measured in this run"
+    }
+  }
   puts "$passed passed, $failed failed"
   exit [expr {$failed ? 1 : 0}]
 }

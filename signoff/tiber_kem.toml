@@ -91,13 +91,13 @@ command = "make -o build/flow/scan.odb floorplan-check"
 says = "ld_tdata[0]: not on the north edge"
 needs = ["build/flow/scan.odb"]
 
-# The clock check is run at the fast corner alone, because the slow corner misses its skew bar in
-# run r06 and a command that fails without the fault catches nothing. Use make clock-check once the
-# skew is met.
+# The fault judges the clock check's parasitics item alone (CLOCK_ITEMS), at the fast corner,
+# because run r08 misses the skew bar at every corner and a command that fails without the fault
+# catches nothing. Use make clock-check once the skew is met.
 [[fault]]
 name = "clock_check_partial_spef"
 build = "tests/faults/drop_clock_parasitics.sh build/flow/final.spef"
-command = "CLOCK_CORNER=fast FLOW_OUT=build/flow PLATFORM_DIR=$FLOW_HOME/platforms/asap7 openroad -no_init -no_splash -threads 4 -exit checks/clock_check.tcl"
+command = "CLOCK_ITEMS=parasitics CLOCK_CORNER=fast FLOW_OUT=build/flow PLATFORM_DIR=$FLOW_HOME/platforms/asap7 openroad -no_init -no_splash -threads 4 -exit checks/clock_check.tcl"
 says = "FAIL parasitics fast"
 needs = ["build/flow/final.odb", "build/flow/final.spef"]
 release = true
