@@ -374,7 +374,25 @@ mean of the ungated ones (two cells a gate in run r08). The SRAM clock pins are 
 built and hung afterwards on the tree of their own bank, far enough up that each macro samples at least 50 ps
 ahead of its address and data registers. Port registers still more than 30 ps from the mean are moved to a nearby
 leaf net whose arrival is nearer the mean, at most four to a net. No long-wire repair follows the tree: in run r06
-it added 114 ps of insertion and unbalanced the gated branches by up to 50 ps.
+it added 114 ps of insertion and unbalanced the gated branches by up to 50 ps. When an SRAM's chain moves up the
+tree, its buffers are spread again from the new input's driver to the macro, with one more at the head where the
+span has grown past 50 um a buffer: in r08 the head buffer stayed behind, and 7 of the 70 chain inputs saw up to
+88 ps of slew at TT.
+
+The tree is judged once more on its routed, extracted wires, in the post-route repair. Routing moved the port
+registers of r08 against the tree's estimate: read on its extracted layout, the east and north-east port registers
+came 25 to 35 ps earlier than the mean and those of the south 20 to 37 ps later, and the upper levels of the tree
+saw up to 255 ps of slew at TT. The repair first upsizes the drivers of clock nets whose sinks see more than 55 ps
+at TT, then measures the port registers again. Those more than 28 ps from the mean move to a nearby leaf net nearer
+the mean, at most four to a net; a leaf whose remaining port registers are all late takes its clock from one level
+higher; and the early ones get a chain of BUFx4 cells of their own, one for each 20 ps, counted from the measured
+offset because the new nets have no wires yet (in r08 three buffers timed at +28 ps without wires gave about
++60 ps once routed). The clock nets that the repair leaves alone keep their routed wires.
+
+A net must not share its name with an instance. In r08 the trunk buffer and its net were both named
+core_clk_trunk14310, and the SPEF of the routed design then named the net's nodes like pins of the buffer:
+OpenSTA dropped the trunk's resistors with STA-1652 in the post-route repair, which read every core_clk register
+about 35 ps early. The clock tree stage now renames such nets, and the extraction stops if one is left.
 
 Floorplan
 ---------

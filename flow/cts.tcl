@@ -10,6 +10,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports $out/reports
 source flow/report.tcl
+source flow/netnames.tcl
 
 # Estimate clock wires on M5, where the tree runs, not with the platform's average of 51 ohm/um
 set_wire_rc -clock -layer M5
@@ -52,7 +53,7 @@ if {[llength $trunk]} {
 set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [[[$block findBTerm core_clk] getNet] getName] \
   -location [list [expr {[$pin_box xCenter] / double($dbu)}] [expr {[$pin_box yMax] / double($dbu) + 1.5}]] \
-  -buffer_name core_clk_trunk -net_name core_clk_trunk
+  -buffer_name core_clk_trunk_buffer -net_name core_clk_trunk
 puts "cts: [llength $trunk] repeaters taken off the core_clk trunk"
 
 # Build both trees: core_clk from its trunk through the clock gates, and axi_clk from its own
@@ -132,6 +133,7 @@ foreach entry $srams {
     lappend ys [expr {round($driver_y + $fraction * ($pin_y - $driver_y))}]
   }
   set input $net
+  set buffers {}
   for {set stage 0} {$stage < $stages} {incr stage} {
     set cell BUFx8_ASAP7_75t_L
     set x [lindex $xs $stage]
@@ -143,10 +145,51 @@ foreach entry $srams {
     set input [odb::dbNet_create $block sram_clock_${count}_$stage]
     $input setSigType CLOCK
     [$buffer findITerm Y] connect $input
+    lappend buffers $buffer
   }
   $pin connect $input
-  lappend chains [list $sram $net [$block findInst sram_clock_buffer_${count}_0] $register_arrival $stages]
+  lappend chains [list $sram $net $buffers $register_arrival $count]
   incr count
+}
+
+# Spread a chain's buffers evenly from the driver of its input net to the macro's clock pin,
+# with a buffer at least every 50 um, adding buffers at the chain's head where the input moved
+# further away. In run r08 the head buffer stayed where the chain first began while its input
+# moved up the tree, and 7 of the 70 head buffers saw up to 88 ps of slew at their input.
+set head_buffers 0
+proc spread_chain {sram net buffers number} {
+  global block dbu head_buffers
+  lassign [[$sram findITerm clk] getAvgXY] -> pin_x pin_y
+  lassign [list $pin_x $pin_y] driver_x driver_y
+  if {[$net getFirstOutput] ne "NULL"} {
+    lassign [[$net getFirstOutput] getAvgXY] -> driver_x driver_y
+  }
+  set span [expr {(abs($pin_x - $driver_x) + abs($pin_y - $driver_y)) / double($dbu)}]
+  set stages [expr {max(2, int(ceil($span / 50.0)) + 1)}]
+  while {[llength $buffers] < $stages} {
+    set head [lindex $buffers 0]
+    set buffer [odb::dbInst_create $block [$head getMaster] sram_clock_buffer_${number}_h$head_buffers]
+    set head_net [odb::dbNet_create $block sram_clock_${number}_h$head_buffers]
+    if {$buffer eq "NULL" || $head_net eq "NULL"} {
+      error "cts: could not add a head buffer to the clock chain of [$sram getName]"
+    }
+    $head_net setSigType CLOCK
+    [$head findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $head_net
+    [$head findITerm A] connect $head_net
+    set buffers [linsert $buffers 0 $buffer]
+    incr head_buffers
+  }
+  set last [expr {[llength $buffers] - 1}]
+  for {set stage 0} {$stage <= $last} {incr stage} {
+    set fraction [expr {double($stage) / $last}]
+    set buffer [lindex $buffers $stage]
+    $buffer setLocation [expr {round($driver_x + $fraction * ($pin_x - $driver_x))}] \
+      [expr {round($driver_y + $fraction * ($pin_y - $driver_y))}]
+    $buffer setPlacementStatus PLACED
+  }
+  return $buffers
 }
 
 # Move each chain's input up the tree, one level a pass, while the chain leaves its macro less
@@ -156,24 +199,25 @@ for {set pass 0} {$pass < 6} {incr pass} {
   set moved 0
   set next {}
   foreach chain $chains {
-    lassign $chain sram net first register_arrival stages
+    lassign $chain sram net buffers register_arrival number
     set driver [$net getFirstOutput]
     if {$register_arrival - [arrival [$sram getName]/clk] < $sram_hold_lead && $driver ne "NULL" &&
         [string match BUF* [[[$driver getInst] getMaster] getName]]} {
       set net [[[$driver getInst] findITerm A] getNet]
-      [$first findITerm A] disconnect
-      [$first findITerm A] connect $net
+      [[lindex $buffers 0] findITerm A] disconnect
+      [[lindex $buffers 0] findITerm A] connect $net
+      set buffers [spread_chain $sram $net $buffers $number]
       incr moved
     }
-    lappend next [list $sram $net $first $register_arrival $stages]
+    lappend next [list $sram $net $buffers $register_arrival $number]
   }
   set chains $next
   if {!$moved} break
 }
 foreach chain $chains {
-  lassign $chain sram net first register_arrival stages
+  lassign $chain sram net buffers register_arrival number
   puts [format "cts: %s clocked from %s through %d buffers, %.0f ps ahead of its registers" [$sram getName] \
-    [$net getName] $stages [expr {$register_arrival - [arrival [$sram getName]/clk]}]]
+    [$net getName] [llength $buffers] [expr {$register_arrival - [arrival [$sram getName]/clk]}]]
 }
 
 # Delay the small axi_clk tree at its root until it reaches its registers at the mean arrival
@@ -356,5 +400,6 @@ estimate_parasitics -placement
 puts "cts: reporting"
 report_stage cts
 
+rename_shadowed_nets cts
 write_db $out/cts.odb
 puts "cts: wrote $out/cts.odb"

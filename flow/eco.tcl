@@ -171,38 +171,89 @@ foreach place $places {
 }
 puts "$stage: $moved port registers moved, [llength $stuck] without a nearer net"
 
-# Give the early ones among the rest a buffer of their own on each leaf net, and a second one
-# where a single buffer does not bring them within the limit. No net nearby arrives later.
+# Give the early ones among the rest a chain of buffers of their own on each leaf net, one
+# BUFx4 for each 20 ps that the earliest of them lies more than 10 ps ahead of the mean, at most
+# three. The count is set from the measured arrivals and not by timing each new buffer, because
+# the new nets have no parasitics until they are routed: in run r08 three buffers were timed at
+# +28 ps here and gave about +60 ps once routed. No net nearby arrives later.
 set early {}
+set late {}
 foreach entry $stuck {
   lassign $entry inst name times
   set offset [expr {[dict get $times slow] - [dict get $means slow]}]
   if {$offset < 0} {
-    dict lappend early [[[$inst findITerm CLK] getNet] getName] $inst
+    dict lappend early [[[$inst findITerm CLK] getNet] getName] [list $inst $offset]
   } else {
-    puts [format "$stage: %s stays %.1f ps late" $name [expr {1e12 * $offset}]]
+    dict lappend late [[[$inst findITerm CLK] getNet] getName] [list $inst $name $offset]
   }
 }
-set delays 0
-dict for {net_name insts} $early {
-  set pins {}
-  foreach inst $insts {
-    lappend pins [sta::find_pin [$inst getName]/CLK]
+
+# Clock a leaf net whose port registers are all late from one level higher in the tree, where
+# its driver is a tree buffer fed by another tree buffer: that drops one buffer's delay for
+# every register on it. One lift for each upper net; the others stay late.
+set port_count {}
+foreach place $places {
+  lassign $place inst x y times name
+  if {[dict exists $port_registers $name]} {
+    dict incr port_count [[[$inst findITerm CLK] getNet] getName]
   }
-  set probe [lindex [[lindex $pins 0] vertices] 0]
+}
+set lifted 0
+set parents {}
+dict for {net_name members} $late {
+  set net [$block findNet $net_name]
+  set driver [$net getFirstOutput]
+  set lift [expr {$driver ne "NULL" && [llength $members] == [dict get $port_count $net_name]}]
+  if {$lift} {
+    set buffer [$driver getInst]
+    set parent_net [[$buffer findITerm A] getNet]
+    set parent_driver [$parent_net getFirstOutput]
+    set lift [expr {[string match BUF* [[$buffer getMaster] getName]] && $parent_driver ne "NULL" &&
+      ![dict exists $parents [$parent_net getName]]}]
+  }
+  if {$lift} {
+    set lift [string match BUF* [[[$parent_driver getInst] getMaster] getName]]
+  }
+  if {!$lift} {
+    foreach member $members {
+      lassign $member inst name offset
+      puts [format "$stage: %s stays %.1f ps late" $name [expr {1e12 * $offset}]]
+    }
+    continue
+  }
+  set upper_net [[[$parent_driver getInst] findITerm A] getNet]
+  dict set parents [$parent_net getName] 1
+  dict set touched_nets [$parent_net getName] 1
+  dict set touched_nets [$upper_net getName] 1
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $upper_net
+  puts [format "$stage: %s (%d port registers, all late) now clocked from %s" $net_name [llength $members] \
+    [$upper_net getName]]
+  incr lifted
+}
+puts "$stage: $lifted late leaf nets clocked from one level higher"
+set delays 0
+dict for {net_name members} $early {
+  set pins {}
+  set earliest 0.0
+  foreach member $members {
+    lassign $member inst offset
+    lappend pins [sta::find_pin [$inst getName]/CLK]
+    set earliest [expr {min($earliest, $offset)}]
+  }
+  set probe [lindex [lindex $members 0] 0]
+  set count [expr {min(3, max(1, int(round((-1e12 * $earliest - 10.0) / 20.0))))}]
   dict set touched_nets $net_name 1
   set net $net_name
-  for {set step 0} {$step < 3} {incr step} {
-    set before [dict get [::clock_arrival::at_vertex $probe rise] core_clk]
-    if {[worst_offset $before] <= $port_limit} break
+  for {set step 0} {$step < $count} {incr step} {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -load_pins $pins \
       -buffer_name port_clock_delay_$delays -net_name port_clock_delayed_$delays
-    set net port_clock_delayed_$delays
+    # The command adds a number to the names it is given, so find the new net at the registers
+    set net [[[$probe findITerm CLK] getNet] getName]
     incr delays
   }
-  set after [dict get [::clock_arrival::at_vertex $probe rise] core_clk]
-  puts [format "$stage: %d port registers on %s delayed by %d buffers, now %.1f ps off the mean" \
-    [llength $insts] $net_name $step [expr {1e12 * [worst_offset $after]}]]
+  puts [format "$stage: %d port registers on %s, the earliest %.1f ps ahead of the mean, delayed by %d buffers" \
+    [llength $members] $net_name [expr {-1e12 * $earliest}] $count]
 }
 puts "$stage: $delays clock delay buffers"
 
@@ -233,13 +284,15 @@ while {$again} {
 }
 puts "$stage: $removed clock buffers without a load removed"
 
-# Repair slew and capacitance, then setup and hold at every corner on the extracted wires
+# Repair slew and capacitance, then setup and hold at every corner on the extracted wires. The
+# hold margin is 12 ps: in run r08 this repair timed hold at +8 ps and the rerouted design missed
+# by 12 ps, part of it from the clock arrivals that the trunk's dropped resistors had moved.
 puts "$stage: repairing"
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* SDF*}
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 5
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 12
 report_stage ${stage}_repaired
 
 # Legalize only the new and resized cells, holding the others in place

@@ -4,6 +4,10 @@ set platform $::env(PLATFORM_DIR)
 set database $::env(EXTRACT_DB)
 set spef $::env(EXTRACT_SPEF)
 read_db $database
+source flow/netnames.tcl
+
+# A net named like an instance gives SPEF nodes that OpenSTA reads as pins of the instance
+require_distinct_names extract
 
 # Extract with the platform's rules, which serve every corner
 puts "extract: extracting $database"

@@ -8,6 +8,7 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set reports $out/reports
 source flow/report.tcl
+source flow/netnames.tcl
 
 # Fill the empty sites of every row with plain filler cells; the taps stay where they are.
 # Decap cells are left out because, placed after routing, they can break spacing to wires.
@@ -16,21 +17,10 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect
 check_placement -verbose
 
-# Rename each net that shares its name with an instance, as the buffering commands can leave
-# them, because Verilog holds both in one name space
+# Rename each net that shares its name with an instance, as the post-route repair's buffering
+# can leave them
+rename_shadowed_nets final
 set block [ord::get_db_block]
-set instances {}
-foreach inst [$block getInsts] {
-  dict set instances [$inst getName] 1
-}
-set renamed 0
-foreach net [$block getNets] {
-  if {[dict exists $instances [$net getName]]} {
-    $net rename [$net getName]_net
-    incr renamed
-  }
-}
-puts "final: renamed $renamed nets that shared a name with an instance"
 
 # Write the database, DEF and netlist ahead of extraction, which drops the router's patches
 write_db $out/final.odb

@@ -13,12 +13,13 @@ export RTL_FILES
 
 OPENROAD := openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
-# The stages from the clock tree on run on twice the threads, as CI does not reach them
-ROUTE_THREADS := 8
+# The stages from the clock tree on run on 12 of the machine's 15 cores, as CI does not reach
+# them and a full run has the machine to itself (run r09; r08 ran them on 8)
+ROUTE_THREADS := 12
 OPENROAD_ROUTE := openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
 
-# The post-route repair reroutes the whole block, on twice the threads
-ECO_THREADS := 8
+# The post-route repair reroutes the whole block, on the same 12 threads
+ECO_THREADS := 12
 
 # Add each stage's wall time to one file
 stage_time = /usr/bin/time -a -o $(FLOW_OUT)/logs/stage_times.txt -f "$(1) %e s"
@@ -70,7 +71,7 @@ scan_VALUES := FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(FLOW_THREADS)
 scan_AFTER := place
 scan_OUTPUTS := $(FLOW_OUT)/scan.odb
 
-cts_FILES := flow/cts.tcl flow/clock_report.tcl flow/report.tcl flow/kit.tcl $(FUNC_SDC)
+cts_FILES := flow/cts.tcl flow/clock_report.tcl flow/report.tcl flow/netnames.tcl flow/kit.tcl $(FUNC_SDC)
 cts_VALUES := FLOW_HOME=$(FLOW_HOME) ROUTE_THREADS=$(ROUTE_THREADS)
 cts_AFTER := scan
 cts_OUTPUTS := $(FLOW_OUT)/cts.odb
@@ -85,7 +86,7 @@ route_VALUES := FLOW_HOME=$(FLOW_HOME) ROUTE_THREADS=$(ROUTE_THREADS)
 route_AFTER := groute
 route_OUTPUTS := $(FLOW_OUT)/route.odb
 
-extract_FILES := flow/extract.tcl
+extract_FILES := flow/extract.tcl flow/netnames.tcl
 extract_VALUES := FLOW_HOME=$(FLOW_HOME) ROUTE_THREADS=$(ROUTE_THREADS)
 extract_AFTER := route
 extract_OUTPUTS := $(FLOW_OUT)/route.spef
@@ -97,7 +98,7 @@ eco_VALUES := FLOW_HOME=$(FLOW_HOME) ECO_THREADS=$(ECO_THREADS) ECO_SOURCE=$(ECO
 eco_AFTER := route extract
 eco_OUTPUTS := $(FLOW_OUT)/eco.odb
 
-final_FILES := flow/final.tcl flow/report.tcl flow/kit.tcl $(FUNC_SDC)
+final_FILES := flow/final.tcl flow/report.tcl flow/netnames.tcl flow/kit.tcl $(FUNC_SDC)
 final_VALUES := FLOW_HOME=$(FLOW_HOME) ROUTE_THREADS=$(ROUTE_THREADS)
 final_AFTER := eco
 final_OUTPUTS := $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.def $(FLOW_OUT)/final.v $(FLOW_OUT)/final.spef

@@ -65,6 +65,7 @@ estimate_parasitics -global_routing
 # Report, and stop ahead of detailed routing if setup is missed by more than 60 ps
 puts "groute: reporting"
 report_stage groute
+report_clock_tree groute
 set setup_slack [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
 if {$setup_slack < -60.0} {
   write_db $out/groute_late.odb
