@@ -89,4 +89,12 @@ routing and detailed routing. Area is the standard-cell area from the placement 
      - 0
      - 0
      - 15,458
-
+   * - r09
+     - Distinct trunk names, SRAM chains spread from their inputs, post-route clock balancing on true arrivals, commit e3ae468
+     - GDS (extracted, three corners), the flow's final report; first make signoff from a clean checkout
+     - -49.9
+     - -200
+     - -19.6 (FF)
+     - 0
+     - 0
+     - 15,464

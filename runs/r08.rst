@@ -200,3 +200,13 @@ faults and record were not run on r08, and their last results are r06's. The rou
 four-state, scan shift through 16 chains, SLVT share, floorplan and layers, the netlist bench (7 and 2 cycles from
 zero and one starts), the bus plan (58 of 58 after its table was renewed from this run) and the views check pass;
 the clock check fails as above. make signoff did not run as one command.
+
+Correction, found on r08's databases in run r09
+-----------------------------------------------
+
+The clock tree stage gave the trunk buffer and its net one name (core_clk_trunk14310), and OpenSTA read route.spef's
+nodes of that net as pins of the buffer (STA-1652, 1,001 lines in the post-route repair's log), so the repair timed
+every core_clk register about 35 ps early. The offsets between registers, and with them the table of regions above,
+are the same within 0.5 ps with the name corrected; the skew over all registers of the routed design before the
+repair is 158.7 ps with it (140.1 ps as read above). final.spef and the sign-off figures were not affected.
+runs/r09.rst has the measurements.

@@ -17,16 +17,23 @@ placement picture of run r04 is runs/placement.png.
 
 ## Status
 
-The design is not signed off. Run r08 rebuilt the layout from the floorplan with a rebalanced clock tree, a denser
-power grid and the feedthrough on M5 to M7 (runs/r08.rst), and the sign-off command judged it on the checks that
-the layout changes: slack, clocks, electrical, ir, drc, lvs and grid. drc, lvs and grid pass, and so does the static
-IR drop (1.86% on VDD, against 5.04% in r06). Slack, clocks and electrical still fail, and every failing item stands in
-signoff/pending with its figure and cause, as do the own clock check's misses. The run's verdict was SIGNOFF FAIL:
-it read the pending list of r06, whose rows for capacitance and IR drop no longer matched a failure, and the
-list was renewed after it. The run has not been repeated with the renewed list. The other checks (bench, coverage,
-mutants, gate-level simulation, equivalence, crossings, structure, routing, power and the rest) last ran on r06,
-where they passed. `make signoff` has not yet run as one command from a clean checkout, so no release has been made.
-The RTL is frozen at commit 16bb9c0, and the outline with it (doc/plan.rst, RTL freeze).
+The design is not signed off. Run r09 (commit e3ae468, runs/r09.rst) is the first `make signoff` from a clean
+checkout: one make command, started with an empty build folder and an empty HOME, built it from synthesis to GDS
+and the hand-off views and then runs the own checks and the sign-off command. At the time of this commit its flow
+has finished and its own checks and sign-off run have not, so the table below still gives r08's sign-off figures.
+r09 found and fixed one cause behind r08's clock misses: the trunk buffer and its net shared a name, and the
+post-route repair read the trunk through a broken SPEF. On the flow's own final report (final.spef, three corners),
+r09 holds every port register within the 44.4 ps window at SS, TT and FF (worst 39.4 ps at SS; r08 had 66.3 ps and
+319 over at sign-off), with core_clk skew 120.1 ps at SS and a mean insertion of 433.9 ps; setup misses by 49.9 ps at
+SS (TNS -200 ps) and hold by 19.6 ps at FF, after the repair's reroute of every signal net moved them from the -5.3
+and +12.0 ps that the repair had timed.
+
+Run r08 (commit c36c988, runs/r08.rst) was judged by the sign-off command on the checks that the layout changes:
+slack, clocks, electrical, ir, drc, lvs and grid. drc, lvs and grid pass, and so does the static IR drop (1.86% on
+VDD, against 5.04% in r06). Slack, clocks and electrical fail, and every failing item stands in signoff/pending with
+its figure and cause, as do the own clock check's misses. The other checks (bench, coverage, mutants, gate-level
+simulation, equivalence, crossings, structure, routing, power and the rest) last ran on r06, where they passed. No
+release has been made. The RTL is frozen at commit 16bb9c0, and the outline with it (doc/plan.rst, RTL freeze).
 
 Figures come from commit 16bb9c0 for the RTL, from run r08 (commit c36c988, runs/r08.rst) for the layout where the
 table says r08, and from run r06 otherwise. runs/signoff.csv holds the sign-off figures as `signoff run --record`
@@ -98,14 +105,16 @@ routed design (four-state reset simulation, scan shift through every chain of th
 floorplan and routing layers, clock insertion, skew and SRAM clock slew at each corner, the bench on the final
 netlist for both fixed latencies, the Liberty models against flat timing and the bus plan), then
 `signoff run signoff/tiber_kem.toml` in both modes. A miss of an own check must stand in signoff/pending under the
-check's name, and the target fails otherwise. The flow takes about three hours from the floorplan on 8 threads
-(r08), and the sign-off run about one and a half. It has not yet run as one command from a clean checkout: r08 was
-built by make from the floorplan on with the scripts of commit c36c988, and its own checks and its sign-off run
-(slack, clocks, electrical, ir, drc, lvs and grid only) were started by hand on its database. Each own check has a
-fault under [[fault]] in signoff/tiber_kem.toml, planted by the sign-off command in a copy of the project, and the
-faults that need the routed database run only at a release. `make worst-paths` copies the worst paths of the last full sign-off run into runs/worst_paths.txt, which holds
-r08's from `python3 flow/worst_paths.py build/signoff/r08`. `make cases` regenerates the test
-cases from the reference model. Results go to build/.
+check's name, and the target fails otherwise. `make signoff THREADS=12 SIGNOFF_ARGS="--record"` is the closing
+run; SIGNOFF_ARGS passes further arguments to the sign-off command, such as --release. The flow took 3 h 46 min
+from synthesis in r09, on 4 threads up to scan stitching and 12 from the clock tree on; detailed routing then needs
+37 GB and the post-route repair's reroute 45 GB, near the machine's 48, so run nothing large beside it. The
+sign-off run takes about one and a half hours. Each own check has a fault under [[fault]] in signoff/tiber_kem.toml,
+planted by the sign-off command in a copy of the project, and the faults that need the routed database run only at
+a release. `make worst-paths` copies the worst paths of the last full sign-off run into runs/worst_paths.txt, which
+holds r08's from `python3 flow/worst_paths.py build/signoff/r08`. `make bus-plan-table RUN=rNN` renews the bus
+table's stage slacks from the last bus-plan check's log. `make cases` regenerates the test cases from the reference
+model. Results go to build/.
 
 Tools that the project needs, all installed on the build machine: the `signoff` command (the project's sign-off),
 Verilator 5, Icarus Verilog 13, Yosys with read_slang, OpenROAD, KLayout, Python 3.11 and GNU make. The ASAP7
