@@ -44,8 +44,7 @@ def main():
             in_table = True
             line = f".. csv-table:: Long buses of run {run}"
         elif in_table and line.startswith('   "'):
-            row = next(csv.reader(io.StringIO(line.strip()), skipinitialspace=True))
-            name = row[0]
+            name = re.match(r'\s*"([^"]*)"', line).group(1)
             if name not in slacks:
                 sys.exit(f"bus-plan-table: the log has no measured slack for {name}")
             seen.add(name)
@@ -54,9 +53,7 @@ def main():
             in_table = False
         line = re.sub(r"(The table gives every long bus of run )r\d+", rf"\g<1>{run}", line)
         line = re.sub(r"^(The figures come from run )r\d+( \(the slack column was renewed from the check's log"
-                      r" on its database(?:, by checks/bus_plan_table.py)?\))",
-                      rf"\g<1>{run} (the slack column was renewed from the check's log on its database, by"
-                      r" checks/bus_plan_table.py)", line)
+                      r" on its database)", rf"\g<1>{run}\g<2>", line)
         out.append(line)
     missing = set(slacks) - seen
     if missing:

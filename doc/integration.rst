@@ -5,8 +5,8 @@ tiber-kem is delivered as one flat hard block of 325.62 x 233.01 um in ASAP7, wi
 edges and its supply pins on M9. It runs on core_clk at 888.9 ps (1.125 GHz) and on axi_clk at half that rate. Each
 data port meets a register next to its pins. The feedthrough of the key-store DMA crosses the block from west to
 east in two register stages. The neighbours on those two edges abut the block and must match its pin order. Figures
-in these notes come from run r08 where they say so and from run r06 otherwise (pins, scan chains and power, which r08
-did not change). The block is not signed off (see Open points).
+in these notes come from run r09 or r08 where they say so and from run r06 otherwise (pins, scan chains and power,
+which neither changed). The block is not signed off and has not been released (see Open points).
 
 Pins
 ----
@@ -129,7 +129,7 @@ pin and time the paths between the two clocks as synchronous paths. They assume 
 with 27 ps of setup and 8 ps of hold uncertainty, and any skew between the pins comes out of the crossing paths.
 
 The port budgets count from the mean clock arrival at the registers of the block, not from the clock pin. The chip
-tree must therefore be balanced against the insertion delay below (r08, final stage report, mean over the
+tree must therefore be balanced against the insertion delay below (r09, final stage report, mean over the
 registers, earliest and latest in parentheses). Inputs are timed as driven by a BUFx2_ASAP7_75t_L, clock pins included, and outputs with 5 fF.
 
 .. list-table::
@@ -140,13 +140,13 @@ registers, earliest and latest in parentheses). Inputs are timed as driven by a 
      - TT (ps)
      - FF (ps)
    * - core_clk
-     - 462.5 (409.4 to 531.3)
-     - 355.4 (320.4 to 426.8)
-     - 293.7 (269.4 to 367.5)
+     - 433.9 (404.1 to 524.2)
+     - 335.6 (313.4 to 420.4)
+     - 278.6 (259.1 to 360.0)
    * - axi_clk
-     - 445.8 (442.8 to 451.6)
-     - 329.6 (326.9 to 334.8)
-     - 260.1 (257.4 to 265.3)
+     - 420.1 (416.9 to 425.9)
+     - 310.8 (307.9 to 316.0)
+     - 245.5 (242.6 to 250.7)
 
 Resets
 ------
@@ -289,11 +289,11 @@ pins on their edges and layers, obstructions on every layer, VDD and VSS on M9),
 SS, TT and FF, the final netlist with and without its physical-only cells, a SPEF for each corner (the kit has one
 set of RC rules, so the three are the same extraction) and the SDC of each mode. Each model is written in a session
 of its own corner, from the functional constraints without their driving cells. The LEF and the Liberty models of
-r08 are committed under views/, and make views-update renews them after make views-check has passed.
+r09 are committed under views/, and make views-update renews them after make views-check has passed.
 
 make views-check reads each model back into OpenSTA against the functional constraints and compares its port timing
-with flat timing of the block at the same corner. On r08 every port group agrees within 5 ps without derates. Two
-limits of the models matter at the chip level:
+with flat timing of the block at the same corner. On r09, as on r08, every port group agrees within 5 ps without
+derates. Two limits of the models matter at the chip level; their figures were measured on r08 and not again on r09:
 
 - The setup and hold arcs carry no on-chip variation of the block's own clock tree and input paths. With the 5%
   derates of the functional constraints, the models allow input arrivals up to 43 ps later (setup) and 42 ps earlier

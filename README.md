@@ -7,9 +7,9 @@ Chien search), hands m' to the hash engine, takes back the supports r1, r2 and e
 bit. Control is an AXI4-Lite register file at half the core clock. The block also carries the key-store DMA's
 265-bit feedthrough in two register stages.
 
-![Routed layout, run r08](runs/layout.png)
+![Routed layout, run r09](runs/layout.png)
 
-The routed layout of run r08, drawn by `make layout-picture` from its final database, with the 18 SRAM macros named
+The routed layout of run r09, drawn by `make layout-picture` from its final database, with the 18 SRAM macros named
 by bank, the standard cells coloured by the unit they belong to and the pins coloured by interface. The red, blue
 and green lines are the routed wires of every eighth bit of the feedthrough and of the bank-to-lane read buses. A
 cell without a hierarchical name takes its unit from its connected neighbours, so unit borders are approximate. The
@@ -20,7 +20,8 @@ placement picture of run r04 is runs/placement.png.
 The design is not signed off. Run r09 (commit e3ae468, runs/r09.rst) is the first `make signoff` from a clean
 checkout: one make command, started with an empty build folder and an empty HOME, built it from synthesis to GDS
 and the hand-off views and then runs the own checks and the sign-off command. At the time of this commit its flow
-has finished and its own checks and sign-off run have not, so the table below still gives r08's sign-off figures.
+and its own checks have finished, and its sign-off run has not, so the table below gives r09's figures for the own
+checks and r08's for the sign-off command's checks.
 r09 found and fixed one cause behind r08's clock misses: the trunk buffer and its net shared a name, and the
 post-route repair read the trunk through a broken SPEF. On the flow's own final report (final.spef, three corners),
 r09 holds every port register within the 44.4 ps window at SS, TT and FF (worst 39.4 ps at SS; r08 had 66.3 ps and
@@ -35,16 +36,16 @@ its figure and cause, as do the own clock check's misses. The other checks (benc
 simulation, equivalence, crossings, structure, routing, power and the rest) last ran on r06, where they passed. No
 release has been made. The RTL is frozen at commit 16bb9c0, and the outline with it (doc/plan.rst, RTL freeze).
 
-Figures come from commit 16bb9c0 for the RTL, from run r08 (commit c36c988, runs/r08.rst) for the layout where the
-table says r08, and from run r06 otherwise. runs/signoff.csv holds the sign-off figures as `signoff run --record`
+Figures come from commit 16bb9c0 for the RTL, from run r09 (commit e3ae468, runs/r09.rst) or r08 (commit c36c988,
+runs/r08.rst) for the layout where the table says so, and from run r06 otherwise. runs/signoff.csv holds the sign-off figures as `signoff run --record`
 wrote them: r08's for the checks it ran, r06's for the rest. runs/worst_paths.txt holds the worst paths of r08.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Decapsulation cycles at 4 lanes | at most 8,000 | 6,529 in the bench (CYCLES register 6,242) | sign-off run, bench |
 | Decapsulations per second | about 140,000 | 172,300 | from the bench figure at 888.9 ps |
-| Lane-bank read address to accumulator write | at most 7 cycles | 7, on the RTL and on the final netlist | bench; make netlist-bench on r08 |
-| Feedthrough, edge to edge | exactly 2 cycles | 2, on the RTL and on the final netlist | bench; make netlist-bench on r08 |
+| Lane-bank read address to accumulator write | at most 7 cycles | 7, on the RTL and on the final netlist | bench; make netlist-bench on r09 |
+| Feedthrough, edge to edge | exactly 2 cycles | 2, on the RTL and on the final netlist | bench; make netlist-bench on r09 |
 | Bench, coverage, mutants, gate-level simulation | pass, 90% of lines and branches | pass (99.4% of lines, 98.8% of branches; 1 equivalent survivor; 20 of 20 netlist runs) | sign-off run on r06 |
 | Equivalence, RTL match, crossings, structure | pass | pass | sign-off run on r06 |
 | Cells | about 98,000 (ceiling 200,000) | 98,138 at synthesis, 105,812 routed | r08 final stage |
@@ -54,15 +55,15 @@ wrote them: r08's for the checks it ran, r06's for the rest. runs/worst_paths.tx
 | Port registers near the mean clock arrival | within 44.4 ps, every corner | not met: 66.3 ps at SS, 319 of 898 over at SS, 68 at TT, none at FF (r06: 87.1 ps, 224, 3, 3) | sign-off run on r08 |
 | Clock-pin slew at TT | at most 60 ps | not met: 79.2 ps, 4 pins over (r06: 72.4 ps, 38 pins) | sign-off run on r08 |
 | Slew and capacitance | Liberty and SDC limits | not met: 4 pins over the 320 ps slew limit at SS, worst 329.4 ps; TT, FF and capacitance pass (r06: 95 pins, 370.5 ps) | sign-off run on r08 |
-| core_clk skew, every corner | at most 88.9 ps (twice the port window) | not met: 122.0 ps at SS, 98.1 at FF, 106.5 at TT (r06: 216.0, 128.9, 160.4) | make clock-check on r08 |
-| core_clk insertion at SS | at most 550 ps | 462.5 ps (r06: 528.2) | make clock-check on r08 |
-| SRAM clock-buffer input slew at TT | at most 60 ps | not met: 88.3 ps, 7 of 70 pins (r06: 101.0 ps) | make clock-check on r08 |
+| core_clk skew, every corner | at most 88.9 ps (twice the port window) | not met: 120.1 ps at SS, 100.9 at FF, 106.9 at TT (r08: 122.0, 98.1, 106.5) | make clock-check on r09 |
+| core_clk insertion at SS | at most 550 ps | 433.9 ps (r08: 462.5) | make clock-check on r09 |
+| SRAM clock-buffer input slew at TT | at most 60 ps | not met: 71.9 ps, 1 of 86 pins (r08: 88.3 ps, 7 of 70) | make clock-check on r09 |
 | Static IR drop | within 3% | 1.86% on VDD (13.0 mV), 1.73% on VSS (r06: 5.04% and 3.84%) | sign-off run on r08 |
 | Routing, DRC, LVS | clean | 0 router violations; drc, lvs and grid pass on r08 | sign-off run on r08 |
-| SLVT share | at most 35% | 0% (LVT only) | make vt-share-final on r08 |
-| Scan shift through every chain | 16 chains | 16 of 16 on the final netlist | make scan-shift-final on r08 |
-| Bus plan | doc/bus_plan.rst | 58 of 58 items (stations, layers, stage slacks renewed from r08) | make bus-plan-check on r08 |
-| Hand-off views | Liberty within 5 ps of flat timing | every port group within 5 ps at SS, TT and FF | make views-check on r08 |
+| SLVT share | at most 35% | 0% (LVT only) | make vt-share-final on r09 |
+| Scan shift through every chain | 16 chains | 16 of 16 on the final netlist | make scan-shift-final on r09 |
+| Bus plan | doc/bus_plan.rst | 58 of 58 items (stations, layers, stage slacks renewed from r09) | make bus-plan-check on r09 |
+| Hand-off views | Liberty within 5 ps of flat timing | every port group within 5 ps at SS, TT and FF | make views-check on r09 |
 
 ## Documents
 
