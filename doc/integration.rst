@@ -319,9 +319,10 @@ estimates too.
 Open points
 -----------
 
-The block is not signed off. The sign-off command last judged run r08 on slack, clocks, electrical, ir, drc, lvs and
-grid. drc, lvs, grid and the static IR drop pass, and the misses below stand among the pending items of the sign-off
-configuration. The core_clk skew comes from make clock-check on r08.
+The block is not signed off. The sign-off command last judged run r09, built by make signoff from a clean
+checkout (commit e3ae468). Every port register lies within its window at every corner, IR drop, drc, lvs and grid
+pass, and the misses below stand among the pending items of the sign-off configuration. The core_clk skew and the
+SRAM clock-buffer slew come from make clock-check on r09.
 
 .. list-table::
    :header-rows: 1
@@ -329,26 +330,22 @@ configuration. The core_clk skew comes from make clock-check on r08.
 
    * - Item
      - Limit
-     - r08
+     - r09
    * - Setup at SS
      - met
-     - -33.8 ps on 9 endpoints, inside product B's lane 1
+     - -49.9 ps on 10 endpoints, from pass_index to product B's lanes and inside them
    * - Hold at SS, TT and FF
      - met
-     - -11.9 ps at FF, -10.7 ps at TT and -11.0 ps at SS, in func and shift, on scan paths from bank output
-       registers to lane stations
-   * - Port registers against the mean clock arrival
-     - 44.4 ps
-     - 66.3 ps at SS (res_tdata[50]), 319 of 898 registers outside at SS, 68 at TT, none at FF
+     - -19.6 ps at FF, -8.8 ps at TT and -4.8 ps at SS, in func and shift, on scan-in paths inside product B
    * - Clock-pin slew at TT
      - 60 ps
-     - 79.2 ps on 4 clock pins in product B's lane 1
+     - 127.7 ps on 3 clock pins (u_ctrl.count_high[10] the worst)
    * - core_clk skew
      - 88.9 ps
-     - 122.0 ps at SS, 106.5 ps at TT and 98.1 ps at FF
+     - 120.1 ps at SS, 106.9 ps at TT and 100.9 ps at FF
    * - Slew
      - Liberty's
-     - 4 pins over 320 ps at SS, worst 329.4 ps
+     - 1 pin over 320 ps at SS, 334.4 ps
 
 Abutment with the west and east neighbours has not been checked against their layouts, which are not part of this
 repository.

@@ -167,3 +167,83 @@ The repair had timed its result at -5.3 ps of setup and +12.0 ps of hold at FF b
 net. The worst setup path, pass_index[51] to product B lane 3's read_address[0], runs through six HB4 hold cells
 (about 480 ps of the path) and has a launch clock 50 ps later than its capture clock; the hold cells were timed
 without wires when they were added.
+
+Sign-off
+--------
+
+`make signoff` ran the own checks and then `signoff run signoff/tiber_kem.toml -j 12 --record` on the same build,
+which took 1 h 37 min and ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL tiber_kem (not signed off): 25 passed; failed: clocks, rebuilt; open: slack, electrical;
+   not applicable: lock, frozen, antenna, levels, record
+   fail pending/port_skew/func/*: nothing fails under the pending row tiber_kem:clocks:port_skew/func/*: remove the row
+
+The port-skew row was removed after the run, and clocks fails also on its pending clock-pin slew. lock did not apply
+in the clone, which had no lock beside it. The four faults that do not need the release bars each failed their
+check (faults: 4 of 4).
+The sign-off command's figures equal the flow's final report (setup -49.9 ps at SS, hold -4.8 / -8.8 / -19.6 ps at
+SS / TT / FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check or figure
+     - r08
+     - r09
+   * - Port registers outside 44.4 ps, SS / TT / FF (sign-off)
+     - 319 / 68 / 0, worst 66.3 ps
+     - 0 / 0 / 0
+   * - Setup at SS (sign-off)
+     - -33.8 ps, 9 endpoints
+     - -49.9 ps, 10 endpoints, TNS -200 ps
+   * - Hold at FF / TT / SS (sign-off)
+     - -11.9 / -10.7 / -11.0 ps, 54 endpoints at FF
+     - -19.6 / -8.8 / -4.8 ps, 39 endpoints at FF
+   * - Clock-pin slew at TT (sign-off)
+     - 79.2 ps, 4 pins
+     - 127.7 ps, 3 pins (u_ctrl.count_high[10], moved by the repair)
+   * - Slew over 320 ps at SS (sign-off)
+     - 4 pins, 329.4 ps
+     - 1 pin, 334.4 ps
+   * - Static IR drop VDD / VSS (sign-off)
+     - 1.86% / 1.73%
+     - 2.00% / 1.76%
+   * - core_clk skew SS / TT / FF (own check)
+     - 122.0 / 106.5 / 98.1 ps
+     - 120.1 / 106.9 / 100.9 ps
+   * - core_clk mean insertion at SS (own check)
+     - 462.5 ps
+     - 433.9 ps
+   * - SRAM clock-buffer input slew at TT (own check)
+     - 88.3 ps, 7 of 70 pins
+     - 71.9 ps, 1 of 86 pins
+   * - Cells routed, utilization
+     - 105,812, 53.7%
+     - 105,904, 53.7%
+
+The other checks that ran pass: size, structure, design, bench, coverage, equivalence (compared with scan_en at 0),
+placement, gate-level simulation (20 of 20), mutants (one equivalent survivor, 103), grid, lvs, drc, rtl, power,
+parasitics, corners, ir, crossings, exceptions, constrained, sdc, macros, routing and goals; antenna and levels do not
+apply. [[rebuilt]] failed as expected: the committed views were r08's at commit e3ae468, and r09's views were
+committed after the run. The own checks: four-state, scan shift (16 of 16 chains), SLVT share (0%), floorplan,
+netlist bench (7 and 2 cycles) and the views check (every port group within 5 ps) pass; the clock check fails as in
+the table; the bus-plan check failed on its stage slacks, since its table held r08's, and passes 58 of 58 on r09's
+database after `make bus-plan-table RUN=r09`.
+
+Open after r09
+--------------
+
+- Setup and hold. The post-route repair's reroute of every signal net moves its result by up to 45 ps of setup and
+  32 ps of hold at FF, and the hold cells it adds are timed without wires. A second, smaller repair on the extracted
+  result, routed incrementally with only the changed nets unrouted (and the nets that stop the router with DRT-1231),
+  is the next step; so is checking why the worst path carries six HB4 cells.
+- Clock-pin slew after the repair's register moves: limit the moves to nets whose wire would stay short, or buffer
+  the moved registers.
+- The upper levels of the tree see 55 to 255 ps of slew at TT once routed, which the tree's M5 estimate does not
+  show; the post-route repair upsizes 37 drivers for it. Upsizing on the global route's wires worked in the trial
+  above but stopped the later repair with EST-0104; doing it at the tree stage, on the estimate with a lower bar, has
+  not been tried.
+- core_clk skew of 120 ps against the plan's 88.9 ps: the port registers meet the window, but the tree as a whole
+  does not meet the plan's target.

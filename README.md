@@ -17,28 +17,25 @@ placement picture of run r04 is runs/placement.png.
 
 ## Status
 
-The design is not signed off. Run r09 (commit e3ae468, runs/r09.rst) is the first `make signoff` from a clean
-checkout: one make command, started with an empty build folder and an empty HOME, built it from synthesis to GDS
-and the hand-off views and then runs the own checks and the sign-off command. At the time of this commit its flow
-and its own checks have finished, and its sign-off run has not, so the table below gives r09's figures for the own
-checks and r08's for the sign-off command's checks.
-r09 found and fixed one cause behind r08's clock misses: the trunk buffer and its net shared a name, and the
-post-route repair read the trunk through a broken SPEF. On the flow's own final report (final.spef, three corners),
-r09 holds every port register within the 44.4 ps window at SS, TT and FF (worst 39.4 ps at SS; r08 had 66.3 ps and
-319 over at sign-off), with core_clk skew 120.1 ps at SS and a mean insertion of 433.9 ps; setup misses by 49.9 ps at
-SS (TNS -200 ps) and hold by 19.6 ps at FF, after the repair's reroute of every signal net moved them from the -5.3
-and +12.0 ps that the repair had timed.
+The design is not signed off, and no release has been made. Run r09 (commit e3ae468, runs/r09.rst) is the first
+`make signoff` from a clean checkout: one make command, started with an empty build folder and an empty HOME, built
+it from synthesis to GDS and the hand-off views, ran the own checks and then the full sign-off run in both modes
+(`--record`). r09 found and fixed one cause behind r08's clock misses: the trunk buffer and its net shared a name,
+and the post-route repair read the trunk through a broken SPEF. The sign-off command now holds every port register
+within its 44.4 ps window at SS, TT and FF (r08: 66.3 ps, 319 over at SS), and IR drop, drc, lvs, grid, bench,
+coverage, mutants, gate-level simulation, equivalence, crossings, structure, placement, power and the constraint
+checks pass. Still failing, each with a row in signoff/pending: setup at SS (-49.9 ps, 10 endpoints), hold at every
+corner (-19.6 ps at FF, 39 endpoints), clock-pin slew at TT (127.7 ps on 3 pins), one pin over the slew limit at SS
+(334.4 ps), and the own clock check (core_clk skew 120.1 ps against 88.9, one SRAM clock-buffer input at 71.9 ps).
+The run's verdict was SIGNOFF FAIL: 25 checks passed, slack and electrical were open (their misses are pending
+rows), clocks failed also because its pending row for the port registers no longer matched a failure (the row was
+removed after the run), and [[rebuilt]] failed as expected, because the committed views were r08's when the run
+started (they are r09's since commit 39a3c12). lock did not apply in the clone, which had no lock beside it; the
+faults run (4 of 4) passed. The run has not been repeated with the renewed pending list and views. The RTL is frozen at commit 16bb9c0, and the outline with it (doc/plan.rst, RTL freeze).
 
-Run r08 (commit c36c988, runs/r08.rst) was judged by the sign-off command on the checks that the layout changes:
-slack, clocks, electrical, ir, drc, lvs and grid. drc, lvs and grid pass, and so does the static IR drop (1.86% on
-VDD, against 5.04% in r06). Slack, clocks and electrical fail, and every failing item stands in signoff/pending with
-its figure and cause, as do the own clock check's misses. The other checks (bench, coverage, mutants, gate-level
-simulation, equivalence, crossings, structure, routing, power and the rest) last ran on r06, where they passed. No
-release has been made. The RTL is frozen at commit 16bb9c0, and the outline with it (doc/plan.rst, RTL freeze).
-
-Figures come from commit 16bb9c0 for the RTL, from run r09 (commit e3ae468, runs/r09.rst) or r08 (commit c36c988,
-runs/r08.rst) for the layout where the table says so, and from run r06 otherwise. runs/signoff.csv holds the sign-off figures as `signoff run --record`
-wrote them: r08's for the checks it ran, r06's for the rest. runs/worst_paths.txt holds the worst paths of r08.
+Figures come from commit 16bb9c0 for the RTL and from run r09 (commit e3ae468, runs/r09.rst) for the layout and
+every check, unless a row says otherwise. runs/signoff.csv holds the figures that r09's sign-off run recorded.
+runs/worst_paths.txt holds the worst paths of r09.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -46,20 +43,20 @@ wrote them: r08's for the checks it ran, r06's for the rest. runs/worst_paths.tx
 | Decapsulations per second | about 140,000 | 172,300 | from the bench figure at 888.9 ps |
 | Lane-bank read address to accumulator write | at most 7 cycles | 7, on the RTL and on the final netlist | bench; make netlist-bench on r09 |
 | Feedthrough, edge to edge | exactly 2 cycles | 2, on the RTL and on the final netlist | bench; make netlist-bench on r09 |
-| Bench, coverage, mutants, gate-level simulation | pass, 90% of lines and branches | pass (99.4% of lines, 98.8% of branches; 1 equivalent survivor; 20 of 20 netlist runs) | sign-off run on r06 |
-| Equivalence, RTL match, crossings, structure | pass | pass | sign-off run on r06 |
-| Cells | about 98,000 (ceiling 200,000) | 98,138 at synthesis, 105,812 routed | r08 final stage |
-| Outline | 1.4:1, long side east-west, at most 75,873 um2 | 325.62 x 233.01 um (75,873 um2, 1.397:1) | r08 |
-| Utilization | 50% start | 50.0% at placement, 53.7% routed | r08 |
-| Setup and hold at SS, TT and FF, routed | met in both modes | not met: setup -33.8 ps at SS (9 endpoints, in product B's lane 1); hold -11.0 ps at SS, -10.7 at TT, -11.9 at FF (54 endpoints at FF), in func and shift (r06: setup -17.8, hold -23.8 at FF) | sign-off run on r08 |
-| Port registers near the mean clock arrival | within 44.4 ps, every corner | not met: 66.3 ps at SS, 319 of 898 over at SS, 68 at TT, none at FF (r06: 87.1 ps, 224, 3, 3) | sign-off run on r08 |
-| Clock-pin slew at TT | at most 60 ps | not met: 79.2 ps, 4 pins over (r06: 72.4 ps, 38 pins) | sign-off run on r08 |
-| Slew and capacitance | Liberty and SDC limits | not met: 4 pins over the 320 ps slew limit at SS, worst 329.4 ps; TT, FF and capacitance pass (r06: 95 pins, 370.5 ps) | sign-off run on r08 |
+| Bench, coverage, mutants, gate-level simulation | pass, 90% of lines and branches | pass (1 equivalent survivor; 20 of 20 netlist runs) | sign-off run on r09 |
+| Equivalence, RTL match, crossings, structure | pass | pass | sign-off run on r09 |
+| Cells | about 98,000 (ceiling 200,000) | 98,138 at synthesis, 105,904 routed | r09 final stage |
+| Outline | 1.4:1, long side east-west, at most 75,873 um2 | 325.62 x 233.01 um (75,873 um2, 1.397:1) | r09 |
+| Utilization | 50% start | 50.0% at placement, 53.7% routed | r09 |
+| Setup and hold at SS, TT and FF, routed | met in both modes | not met: setup -49.9 ps at SS (10 endpoints, TNS -200 ps); hold -4.8 ps at SS, -8.8 at TT, -19.6 at FF (39 endpoints at FF), in func and shift (r08: setup -33.8, hold -11.9 at FF) | sign-off run on r09 |
+| Port registers near the mean clock arrival | within 44.4 ps, every corner | met at SS, TT and FF (flow report: worst 39.4 ps at SS; r08: 66.3 ps, 319 of 898 over at SS) | sign-off run on r09 |
+| Clock-pin slew at TT | at most 60 ps | not met: 127.7 ps at u_ctrl.count_high[10], 3 pins over (r08: 79.2 ps, 4 pins) | sign-off run on r09 |
+| Slew and capacitance | Liberty and SDC limits | not met: 1 pin over the 320 ps slew limit at SS, 334.4 ps; TT, FF and capacitance pass (r08: 4 pins, 329.4 ps) | sign-off run on r09 |
 | core_clk skew, every corner | at most 88.9 ps (twice the port window) | not met: 120.1 ps at SS, 100.9 at FF, 106.9 at TT (r08: 122.0, 98.1, 106.5) | make clock-check on r09 |
 | core_clk insertion at SS | at most 550 ps | 433.9 ps (r08: 462.5) | make clock-check on r09 |
 | SRAM clock-buffer input slew at TT | at most 60 ps | not met: 71.9 ps, 1 of 86 pins (r08: 88.3 ps, 7 of 70) | make clock-check on r09 |
-| Static IR drop | within 3% | 1.86% on VDD (13.0 mV), 1.73% on VSS (r06: 5.04% and 3.84%) | sign-off run on r08 |
-| Routing, DRC, LVS | clean | 0 router violations; drc, lvs and grid pass on r08 | sign-off run on r08 |
+| Static IR drop | within 3% | 2.00% on VDD (14.0 mV), 1.76% on VSS (r08: 1.86% and 1.73%) | sign-off run on r09 |
+| Routing, DRC, LVS | clean | 0 router violations; drc, lvs and grid pass | sign-off run on r09 |
 | SLVT share | at most 35% | 0% (LVT only) | make vt-share-final on r09 |
 | Scan shift through every chain | 16 chains | 16 of 16 on the final netlist | make scan-shift-final on r09 |
 | Bus plan | doc/bus_plan.rst | 58 of 58 items (stations, layers, stage slacks renewed from r09) | make bus-plan-check on r09 |
