@@ -110,7 +110,7 @@ from synthesis in r09, on 4 threads up to scan stitching and 12 from the clock t
 sign-off run takes about one and a half hours. Each own check has a fault under [[fault]] in signoff/tiber_kem.toml,
 planted by the sign-off command in a copy of the project, and the faults that need the routed database run only at
 a release. `make worst-paths` copies the worst paths of the last full sign-off run into runs/worst_paths.txt, which
-holds r08's from `python3 flow/worst_paths.py build/signoff/r08`. `make bus-plan-table RUN=rNN` renews the bus
+holds r09's from `python3 flow/worst_paths.py build/signoff/tiber_kem r09`. `make bus-plan-table RUN=rNN` renews the bus
 table's stage slacks from the last bus-plan check's log. `make cases` regenerates the test cases from the reference
 model. Results go to build/.
 
