@@ -370,7 +370,7 @@ The core_clk tree starts at one BUFx16f at the pin in the south channel. From th
 tree through the six clock gates and one for the ungated registers, with buffers at most 40 um apart along every
 branch and a double-spacing rule on the upper half of the levels. The ungated tree holds nearly every port
 register, so each gated branch is then delayed by BUFx4 cells ahead of its gate until its registers arrive at the
-mean of the ungated ones (two cells a gate in run r08). The SRAM clock pins are taken off the net while the tree is
+mean of the ungated ones (two cells a gate in run r08, none in r09). The SRAM clock pins are taken off the net while the tree is
 built and hung afterwards on the tree of their own bank, far enough up that each macro samples at least 50 ps
 ahead of its address and data registers. Port registers still more than 30 ps from the mean are moved to a nearby
 leaf net whose arrival is nearer the mean, at most four to a net. No long-wire repair follows the tree: in run r06
