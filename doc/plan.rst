@@ -401,6 +401,20 @@ padding on each side, and only the nets they touch, with the nets of up to ten p
 them, are routed again. The upper levels of the clock tree
 are left alone, since a change there moves every register below them.
 
+The cells that a round adds are timed without wires, and their routing costs slack: in run r10 the round timed
++9.0 ps of setup and +8.1 ps of hold before it routed its changes, and -0.4 and -1.3 ps after. Three pins were also
+left over the slew limit at SS, at the far ends of 190 to 250 um of routed wire from a BUFx3 or a BUFx5, because
+repair_design timed its own changes without wires. A last fix stage (flow/fix.tcl) therefore runs one more such
+round with 12 ps of margin on both sides. Each net with an input pin over 304 ps of slew (95% of the limit) is
+split first: its loads more than half the farthest load's distance from the driver get a BUFx6f halfway between the
+driver and their centre. Setup is then mended by sizing alone, which keeps every net and its extracted wires, and
+hold by delay cells. The changed nets are routed in a session of their own (flow/droute.sh), and an attempt that
+stops on DRT-1231 (a pin without an access point) is started again from the unrouted database with the signal nets
+of that pin's cell unrouted as well. Run r11 showed why: the first version of the stage swapped the inputs of a gate
+on the worst setup path, which timed +13.9 ps without wires and missed by 19.5 ps once routed, and its second
+detailed route in the session that had stopped on DRT-1231 kept 234 violations on wires that the stage had not
+touched.
+
 A net must not share its name with an instance. In r08 the trunk buffer and its net were both named
 core_clk_trunk14310, and the SPEF of the routed design then named the net's nodes like pins of the buffer:
 OpenSTA dropped the trunk's resistors with STA-1652 in the post-route repair, which read every core_clk register

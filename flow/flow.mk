@@ -28,11 +28,14 @@ export REPAIR_ROUNDS
 # machine's 48 GB, so it runs on 8
 REPAIR_THREADS := 8
 
+# The last fixes after it route the same way, on the same 8 threads
+FIX_THREADS := 8
+
 # Add each stage's wall time to one file
 stage_time = /usr/bin/time -a -o $(FLOW_OUT)/logs/stage_times.txt -f "$(1) %e s"
 TIMED = $(call stage_time,$(@F))
 
-.PHONY: synth floorplan pdn place scan floorplan-check constraints-check placement-picture cts groute route eco repair final \
+.PHONY: synth floorplan pdn place scan floorplan-check constraints-check placement-picture cts groute route eco repair fix final \
   adopt-build flow-status FORCE
 
 synth: $(FLOW_OUT)/synth.v
@@ -45,6 +48,7 @@ groute: $(FLOW_OUT)/groute.odb
 route: $(FLOW_OUT)/route.odb
 eco: $(FLOW_OUT)/eco.odb
 repair: $(FLOW_OUT)/repair.odb
+fix: $(FLOW_OUT)/fix.odb
 final: $(FLOW_OUT)/final.gds
 
 # Stage inputs
@@ -112,9 +116,16 @@ repair_VALUES := FLOW_HOME=$(FLOW_HOME) REPAIR_THREADS=$(REPAIR_THREADS) REPAIR_
 repair_AFTER := eco
 repair_OUTPUTS := $(FLOW_OUT)/repair.odb
 
+# One more round on the extracted wires for the last misses
+fix_FILES := flow/fix.tcl flow/incremental.tcl flow/droute.tcl flow/droute.sh flow/extract.tcl flow/report.tcl flow/netnames.tcl flow/kit.tcl \
+  $(FUNC_SDC)
+fix_VALUES := FLOW_HOME=$(FLOW_HOME) FIX_THREADS=$(FIX_THREADS)
+fix_AFTER := repair
+fix_OUTPUTS := $(FLOW_OUT)/fix.odb
+
 final_FILES := flow/final.tcl flow/report.tcl flow/netnames.tcl flow/kit.tcl $(FUNC_SDC)
 final_VALUES := FLOW_HOME=$(FLOW_HOME) ROUTE_THREADS=$(ROUTE_THREADS)
-final_AFTER := repair
+final_AFTER := fix
 final_OUTPUTS := $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.def $(FLOW_OUT)/final.v $(FLOW_OUT)/final.spef
 
 gds_FILES := $(FLOW_OUT)/klayout.lyt
@@ -122,7 +133,7 @@ gds_VALUES := FLOW_HOME=$(FLOW_HOME)
 gds_AFTER := final
 gds_OUTPUTS := $(FLOW_OUT)/final.gds
 
-FLOW_STAGES := synth floorplan pdn place scan cts groute route extract eco repair final gds
+FLOW_STAGES := synth floorplan pdn place scan cts groute route extract eco repair fix final gds
 STAMPS := $(FLOW_OUT)/stamps
 
 # List a stage's inputs, one hash a line
@@ -238,7 +249,13 @@ $(FLOW_OUT)/repair.odb: $(call stage_needs,repair) | $(FLOW_OUT)/eco.odb
 	$(TIMED) openroad -no_init -no_splash -threads $(REPAIR_THREADS) -exit -log $(FLOW_OUT)/logs/repair.log flow/repair.tcl
 	$(call stage_end,repair)
 
-$(final_OUTPUTS) &: $(call stage_needs,final) | $(FLOW_OUT)/repair.odb
+$(FLOW_OUT)/fix.odb: $(call stage_needs,fix) | $(FLOW_OUT)/repair.odb
+	$(call stage_begin,fix)
+	$(TIMED) openroad -no_init -no_splash -threads $(FIX_THREADS) -exit -log $(FLOW_OUT)/logs/fix.log flow/fix.tcl
+	$(call stage_time,fix_route) flow/droute.sh fix $(FIX_THREADS)
+	$(call stage_end,fix)
+
+$(final_OUTPUTS) &: $(call stage_needs,final) | $(FLOW_OUT)/fix.odb
 	$(call stage_begin,final)
 	$(call stage_time,final.odb) $(OPENROAD_ROUTE) -log $(FLOW_OUT)/logs/final.log flow/final.tcl
 	$(call stage_end,final)

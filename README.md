@@ -95,7 +95,8 @@ machine shared with other jobs. Single steps are `make model-check`, `make bench
 floorplan-check`, `make four-state`, `make scan-shift` and `make vt-share`. The later stages are `make cts`, `make
 groute`, `make route`, `make eco` (extraction and repair on the routed database, then a new detailed route of
 every signal net), `make repair` (repair rounds on the extracted wires, each rerouting only the nets it changed;
-REPAIR_ROUNDS, 1 by default) and `make final`, and `make placement-picture` redraws the placement picture.
+REPAIR_ROUNDS, 1 by default), `make fix` (one more such round for the last misses, with wider margins and long nets
+split for slew) and `make final`, and `make placement-picture` redraws the placement picture.
 
 A flow stage runs again only when the content of its inputs changes: its scripts, the RTL and SDC that it reads, the
 values it runs with (thread counts, ECO_SOURCE, ECO_SPEF and ECO_RESULT for the post-route repair, and
