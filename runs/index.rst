@@ -107,3 +107,12 @@ routing and detailed routing. Area is the standard-cell area from the placement 
      - 
      - 0
      - 15,485
+   * - r11
+     - First version of the fix stage on r10's build (sizing with pin swaps, detailed routing retried in the same session), not committed in that form
+     - Fix stage, timed on its own extraction; 234 router violations left; final stage and sign-off not run
+     - -19.5
+     - -19.5
+     - +10.2 (FF)
+     - 
+     - 234
+     - 15,509

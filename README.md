@@ -40,6 +40,14 @@ three pins are over the slew limit at SS (334.5 ps, the same net as in r09), and
 These are flow figures: the final stage and the sign-off run have not been run on r10, so the table below still
 gives r09's sign-off figures.
 
+Run r11 (runs/r11.rst) ran a first version of the last fix stage (`make fix`) on r10's build. It split the four
+nets with pins over 304 ps of slew at SS and added 222 hold cells, and on its own extraction left no slew pin over
+the limit and hold at +10.2 ps at FF, +11.8 at TT and +13.8 at SS. Setup at SS went to -19.5 ps, through a pin swap
+that its setup repair had timed without wires, and its detailed route, called a second time in the session that had
+stopped on DRT-1231, kept 234 violations. The stage of commit 4f4ef04 mends setup by sizing alone and routes in
+sessions of its own that start again from the unrouted database; it had not finished on r10's build when these
+lines were written, and neither the final stage nor the sign-off run has been run on r11 or after it.
+
 Figures come from commit 16bb9c0 for the RTL and from run r09 (commit e3ae468, runs/r09.rst) for the layout and
 every check, unless a row says otherwise. runs/signoff.csv holds the figures that r09's sign-off run recorded.
 runs/worst_paths.txt holds the worst paths of r09.
