@@ -45,8 +45,12 @@ nets with pins over 304 ps of slew at SS and added 222 hold cells, and on its ow
 the limit and hold at +10.2 ps at FF, +11.8 at TT and +13.8 at SS. Setup at SS went to -19.5 ps, through a pin swap
 that its setup repair had timed without wires, and its detailed route, called a second time in the session that had
 stopped on DRT-1231, kept 234 violations. The stage of commit 4f4ef04 mends setup by sizing alone and routes in
-sessions of its own that start again from the unrouted database; it had not finished on r10's build when these
-lines were written, and neither the final stage nor the sign-off run has been run on r11 or after it.
+sessions of its own that start again from the unrouted database. Run r12 (runs/r12.rst) is that stage on r10's
+build: on its own extraction, setup is met at SS (+4.2 ps), hold at every corner (+10.5 ps at FF, +11.8 at TT,
++13.9 at SS), no pin is over a slew, capacitance or fanout limit, every port register is within its window, and the
+router left no violation. The core_clk skew is unchanged (119.7 ps at SS). These are flow figures as well: the sign-off
+command has not judged r11 or r12, so the table below still gives r09's sign-off figures and signoff/pending holds
+r09's misses.
 
 Figures come from commit 16bb9c0 for the RTL and from run r09 (commit e3ae468, runs/r09.rst) for the layout and
 every check, unless a row says otherwise. runs/signoff.csv holds the figures that r09's sign-off run recorded.
@@ -125,7 +129,8 @@ check's name, and the target fails otherwise. `make signoff THREADS=12 SIGNOFF_A
 run; SIGNOFF_ARGS passes further arguments to the sign-off command, such as --release. The flow took 3 h 46 min
 from synthesis in r09, on 4 threads up to scan stitching and 12 from the clock tree on; detailed routing then needs
 37 GB and the post-route repair's reroute 45 GB, near the machine's 48, so run nothing large beside it. The
-repair stage after it took 77 min on 8 threads in r10, 53 of them in detailed routing at up to 43 GB. The
+repair stage after it took 77 min on 8 threads in r10, 53 of them in detailed routing at up to 43 GB, and the fix
+stage 74 min in r12, 63 of them in its routing session. The
 sign-off run takes about one and a half hours. Each own check has a fault under [[fault]] in signoff/tiber_kem.toml,
 planted by the sign-off command in a copy of the project, and the faults that need the routed database run only at
 a release. `make worst-paths` copies the worst paths of the last full sign-off run into runs/worst_paths.txt, which
