@@ -319,10 +319,12 @@ estimates too.
 Open points
 -----------
 
-The block is not signed off. The sign-off command last judged run r09, built by make signoff from a clean
-checkout (commit e3ae468). Every port register lies within its window at every corner, IR drop, drc, lvs and grid
-pass, and the misses below stand among the pending items of the sign-off configuration. The core_clk skew and the
-SRAM clock-buffer slew come from make clock-check on r09.
+The block is not signed off. The sign-off command last judged the whole design on run r09, built by make signoff
+from a clean checkout (commit e3ae468), and judged slack, clocks, electrical, drc, lvs and routing on run r12, whose
+routed database came from r09's build through the incremental repair and the last fix stage. On r12 those checks
+pass: setup +4.2 ps at SS, hold +10.5 ps at FF, every port register within its window, clock-pin slew at most
+46.3 ps at TT and no slew or capacitance miss. The misses below stand among the pending items of the sign-off
+configuration. They come from make clock-check on r12.
 
 .. list-table::
    :header-rows: 1
@@ -330,22 +332,16 @@ SRAM clock-buffer slew come from make clock-check on r09.
 
    * - Item
      - Limit
-     - r09
-   * - Setup at SS
-     - met
-     - -49.9 ps on 10 endpoints, from pass_index to product B's lanes and inside them
-   * - Hold at SS, TT and FF
-     - met
-     - -19.6 ps at FF, -8.8 ps at TT and -4.8 ps at SS, in func and shift, on scan-in paths inside product B
-   * - Clock-pin slew at TT
-     - 60 ps
-     - 127.7 ps on 3 clock pins (u_ctrl.count_high[10] the worst)
+     - r12
    * - core_clk skew
      - 88.9 ps
-     - 120.1 ps at SS, 106.9 ps at TT and 100.9 ps at FF
-   * - Slew
-     - Liberty's
-     - 1 pin over 320 ps at SS, 334.4 ps
+     - 119.7 ps at SS, 106.6 ps at TT and 100.8 ps at FF
+   * - SRAM clock-buffer input slew at TT
+     - 60 ps
+     - 62.3 ps at sram_clock_buffer_3_2/A, 1 of 86 inputs
+
+A make signoff from a clean checkout has not been run on the flow that built r12, so the views, the insertion delays
+above and the figures of the other checks are still those of r09 unless they name r12.
 
 Abutment with the west and east neighbours has not been checked against their layouts, which are not part of this
 repository.

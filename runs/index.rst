@@ -118,7 +118,7 @@ routing and detailed routing. Area is the standard-cell area from the placement 
      - 15,509
    * - r12
      - Fix stage of commit 4f4ef04 (sizing only for setup, detailed routing in sessions of its own) on r10's build
-     - Fix stage, timed on its own extraction; final stage run, sign-off not run at the time of this row
+     - GDS; sign-off run of slack, clocks, electrical, drc, lvs and routing (all items pass, four stale pending rows)
      - +4.2
      - 0
      - +10.5 (FF)

@@ -84,3 +84,59 @@ FF runs from u_product_a.source_address[7] to u_bank_acc_a0.bank_addr[7]. These 
 extraction: as in r09, the sign-off command's own SPEF gave the same slack to the tenth of a picosecond at the start
 of r10, but the sign-off command has not judged r12. The core_clk skew is unchanged at about 120 ps at SS, against
 the plan's 88.9 ps; no stage after the clock tree changes the tree's upper levels.
+
+Sign-off run
+------------
+
+After the final stage, the sign-off command judged r12 with `signoff run signoff/tiber_kem.toml --only
+slack,clocks,electrical,drc,lvs,routing -j 10` (its own output folder, no --record), in func and shift at SS, TT
+and FF. Every item of those checks passed; each check still failed on one item, a pending row that no longer
+matched a failure:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 419 s
+   PASS  drc          3 of 3 items passed, 1017 s
+   FAIL  electrical   13 of 14 items passed, 1762 s
+           fail pending/slew/*: nothing fails under the pending row tiber_kem:electrical:slew/*: remove the row
+   FAIL  slack        36 of 38 items passed, 1763 s
+           fail pending/setup/func/SS: nothing fails under the pending row tiber_kem:slack:setup/func/SS: remove the row
+           fail pending/hold/*: nothing fails under the pending row tiber_kem:slack:hold/*: remove the row
+   FAIL  clocks       16 of 17 items passed, 3517 s
+           fail pending/slew/*: nothing fails under the pending row tiber_kem:clocks:slew/*: remove the row
+   PASS  routing      6 of 6 items passed, 4152 s
+
+The four rows were removed after the run. Its figures equal the fix stage's own to the tenth of a picosecond:
+
+.. list-table:: Sign-off figures of r12 (report.json) against r09's sign-off run
+   :header-rows: 1
+
+   * - Figure
+     - r09
+     - r12
+   * - Setup slack at SS, TT, FF (func)
+     - -49.9, +110.7, +182.0 ps
+     - +4.2, +131.3, +185.8 ps
+   * - Hold slack at SS, TT, FF (func and shift)
+     - -4.8, -8.8, -19.6 ps
+     - +13.9, +11.8, +10.5 ps
+   * - Port registers, worst offset from the mean
+     - within the window
+     - 39.3 ps (window 44.4 ps)
+   * - Clock-pin slew at TT
+     - 127.7 ps, 3 pins over 60 ps
+     - 46.3 ps
+   * - Worst slew at SS (limit 320 ps)
+     - 334.4 ps at place10801/A
+     - 299.9 ps at _128200_/A
+   * - Router and DRC violations
+     - 0, 0
+     - 0, 0
+
+make clock-check on r12 fails, as on r09: core_clk skew 119.7 ps at SS, 100.8 at FF and 106.6 at TT against 88.9 ps,
+and sram_clock_buffer_3_2/A at 62.3 ps at TT (1 of 86 SRAM clock-buffer inputs over 60 ps); the insertion (433.7 ps
+at SS) passes. make bus-plan-check on r12 first failed on six stage slacks that had moved by more than 10 ps from
+r09's table; the table was renewed from its log with `make bus-plan-table RUN=r12`.
+
+Not run on r12: the other sign-off checks (IR drop, function, equivalence, crossings, structure, placement, power,
+the constraint checks, [[rebuilt]], faults) and a make signoff from a clean checkout of the current flow.

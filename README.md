@@ -17,44 +17,35 @@ placement picture of run r04 is runs/placement.png.
 
 ## Status
 
-The design is not signed off, and no release has been made. The sign-off figures below are from run r09 (commit
-e3ae468, runs/r09.rst), the first `make signoff` from a clean checkout: one make command, started with an empty build
-folder and an empty HOME, built it from synthesis to GDS and the hand-off views, ran the own checks and then the full
-sign-off run in both modes (`--record`). The sign-off command holds every port register within its 44.4 ps window at
-SS, TT and FF, and IR drop, drc, lvs, grid, bench, coverage, mutants, gate-level simulation, equivalence, crossings,
-structure, placement, power and the constraint checks pass. Still failing, each with a row in signoff/pending: setup
-at SS (-49.9 ps, 10 endpoints), hold at every corner (-19.6 ps at FF, 39 endpoints), clock-pin slew at TT (127.7 ps
-on 3 pins), one pin over the slew limit at SS (334.4 ps), and the own clock check (core_clk skew 120.1 ps against
-88.9, one SRAM clock-buffer input at 71.9 ps). The run's verdict was SIGNOFF FAIL: 25 checks passed, slack and
-electrical were open (their misses are pending rows), clocks failed also because its pending row for the port
-registers no longer matched a failure (the row was removed after the run), and [[rebuilt]] failed as expected,
-because the committed views were r08's when the run started (they are r09's since commit 39a3c12). lock did not
-apply in the clone, which had no lock beside it; the faults run (4 of 4) passed. The RTL is frozen at commit 16bb9c0,
+The design is not signed off, and no release has been made. The latest layout is run r12 (runs/r12.rst): run r09's
+clean build carried by make through the incremental repair stage (run r10) and the last fix stage of commit 4f4ef04,
+then the final stage. A sign-off run limited to slack, clocks, electrical, drc, lvs and routing (`--only`, without
+`--record`) judged it in both modes. Every item of those six checks passes: setup at SS +4.2 ps, hold +10.5 ps at
+FF, +11.8 at TT and +13.9 at SS, every port register within its 44.4 ps window (39.3 ps at SS), clock-pin slew at
+most 46.3 ps at TT, no pin over a slew or capacitance limit (worst slew 299.9 ps at SS), and no router or DRC
+violation. That run's verdict was SIGNOFF FAIL only because its pending rows for setup, hold, slew and clock-pin slew
+no longer matched a failure; they were removed after it. The one pending row left is the own clock check: core_clk
+skew 119.7 ps at SS, 100.8 at FF and 106.6 at TT against 88.9 ps, and one SRAM clock-buffer input at 62.3 ps at TT
+(make clock-check on r12). The other checks (IR drop, bench, coverage, mutants, gate-level simulation, equivalence,
+crossings, structure, placement, power, the constraint checks, [[rebuilt]] and the faults) were last judged on run
+r09, and no `make signoff` from a clean checkout has been run on the current flow. The RTL is frozen at commit 16bb9c0,
 and the outline with it (doc/plan.rst, RTL freeze).
 
-Run r10 (commit d3ab862, runs/r10.rst) adds an incremental repair stage (`make repair`) after the post-route repair,
-aimed at r09's setup, hold and slew misses. On r09's routed database, timed on the stage's own extraction at
-the end of its one round, setup at SS went from -49.9 to -0.4 ps (1 endpoint) and hold from -19.6 to -1.3 ps at FF,
--8.8 to +1.7 at TT and -4.8 to +7.0 at SS, with every port register still within its window (worst 38.1 ps at SS);
-three pins are over the slew limit at SS (334.5 ps, the same net as in r09), and the skew is unchanged at 120 ps.
-These are flow figures: the final stage and the sign-off run have not been run on r10, so the table below still
-gives r09's sign-off figures.
+Run r09 (commit e3ae468, runs/r09.rst) was the first `make signoff` from a clean checkout: one make command, started
+with an empty build folder and an empty HOME, built it from synthesis to GDS and the hand-off views, ran the own checks
+and the full sign-off run in both modes (`--record`). It missed setup at SS (-49.9 ps), hold (-19.6 ps at FF),
+clock-pin slew (127.7 ps at TT on 3 pins), one slew pin at SS (334.4 ps) and the own clock check; IR drop (2.00%),
+drc, lvs, grid, bench, coverage, mutants, gate-level simulation, equivalence, crossings, structure, placement, power,
+the constraint checks and the faults run (4 of 4) passed. Run r10 (runs/r10.rst) added the incremental repair stage
+(`make repair`), which reached -0.4 ps of setup and -1.3 ps of hold on its own extraction. Run r11 (runs/r11.rst)
+was a first version of the fix stage (`make fix`) whose pin swaps cost 19.5 ps of setup and whose second detailed
+route in a stopped session kept 234 violations; the committed stage mends setup by sizing alone and routes in
+sessions of its own, and gave r12.
 
-Run r11 (runs/r11.rst) ran a first version of the last fix stage (`make fix`) on r10's build. It split the four
-nets with pins over 304 ps of slew at SS and added 222 hold cells, and on its own extraction left no slew pin over
-the limit and hold at +10.2 ps at FF, +11.8 at TT and +13.8 at SS. Setup at SS went to -19.5 ps, through a pin swap
-that its setup repair had timed without wires, and its detailed route, called a second time in the session that had
-stopped on DRT-1231, kept 234 violations. The stage of commit 4f4ef04 mends setup by sizing alone and routes in
-sessions of its own that start again from the unrouted database. Run r12 (runs/r12.rst) is that stage on r10's
-build: on its own extraction, setup is met at SS (+4.2 ps), hold at every corner (+10.5 ps at FF, +11.8 at TT,
-+13.9 at SS), no pin is over a slew, capacitance or fanout limit, every port register is within its window, and the
-router left no violation. The core_clk skew is unchanged (119.7 ps at SS). These are flow figures as well: the sign-off
-command has not judged r11 or r12, so the table below still gives r09's sign-off figures and signoff/pending holds
-r09's misses.
-
-Figures come from commit 16bb9c0 for the RTL and from run r09 (commit e3ae468, runs/r09.rst) for the layout and
-every check, unless a row says otherwise. runs/signoff.csv holds the figures that r09's sign-off run recorded.
-runs/worst_paths.txt holds the worst paths of r09.
+Figures come from commit 16bb9c0 for the RTL, from run r12 (commit 4f4ef04's fix stage on r09's carried build,
+runs/r12.rst) where a row names it, and from run r09 (commit e3ae468, runs/r09.rst) otherwise. runs/signoff.csv
+holds the figures that r09's full sign-off run recorded; the r12 run did not record. runs/worst_paths.txt holds the
+worst paths of r09.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -64,21 +55,21 @@ runs/worst_paths.txt holds the worst paths of r09.
 | Feedthrough, edge to edge | exactly 2 cycles | 2, on the RTL and on the final netlist | bench; make netlist-bench on r09 |
 | Bench, coverage, mutants, gate-level simulation | pass, 90% of lines and branches | pass (1 equivalent survivor; 20 of 20 netlist runs) | sign-off run on r09 |
 | Equivalence, RTL match, crossings, structure | pass | pass | sign-off run on r09 |
-| Cells | about 98,000 (ceiling 200,000) | 98,138 at synthesis, 105,904 routed | r09 final stage |
+| Cells | about 98,000 (ceiling 200,000) | 98,138 at synthesis, 106,331 routed (r09: 105,904) | r12 final stage |
 | Outline | 1.4:1, long side east-west, at most 75,873 um2 | 325.62 x 233.01 um (75,873 um2, 1.397:1) | r09 |
-| Utilization | 50% start | 50.0% at placement, 53.7% routed | r09 |
-| Setup and hold at SS, TT and FF, routed | met in both modes | not met: setup -49.9 ps at SS (10 endpoints, TNS -200 ps); hold -4.8 ps at SS, -8.8 at TT, -19.6 at FF (39 endpoints at FF), in func and shift (r08: setup -33.8, hold -11.9 at FF) | sign-off run on r09 |
-| Port registers near the mean clock arrival | within 44.4 ps, every corner | met at SS, TT and FF (flow report: worst 39.4 ps at SS; r08: 66.3 ps, 319 of 898 over at SS) | sign-off run on r09 |
-| Clock-pin slew at TT | at most 60 ps | not met: 127.7 ps at u_ctrl.count_high[10], 3 pins over (r08: 79.2 ps, 4 pins) | sign-off run on r09 |
-| Slew and capacitance | Liberty and SDC limits | not met: 1 pin over the 320 ps slew limit at SS, 334.4 ps; TT, FF and capacitance pass (r08: 4 pins, 329.4 ps) | sign-off run on r09 |
-| core_clk skew, every corner | at most 88.9 ps (twice the port window) | not met: 120.1 ps at SS, 100.9 at FF, 106.9 at TT (r08: 122.0, 98.1, 106.5) | make clock-check on r09 |
-| core_clk insertion at SS | at most 550 ps | 433.9 ps (r08: 462.5) | make clock-check on r09 |
-| SRAM clock-buffer input slew at TT | at most 60 ps | not met: 71.9 ps, 1 of 86 pins (r08: 88.3 ps, 7 of 70) | make clock-check on r09 |
+| Utilization | 50% start | 50.0% at placement, 53.7% routed | r09, r12 |
+| Setup and hold at SS, TT and FF, routed | met in both modes | met: setup +4.2 ps at SS; hold +13.9 ps at SS, +11.8 at TT, +10.5 at FF, in func and shift (r09: setup -49.9, hold -19.6 at FF) | sign-off run on r12 (slack only) |
+| Port registers near the mean clock arrival | within 44.4 ps, every corner | met at SS, TT and FF (worst 39.3 ps at SS; r09: met, 39.4 ps in the flow report) | sign-off run on r12 (clocks) |
+| Clock-pin slew at TT | at most 60 ps | met: 46.3 ps (r09: 127.7 ps at u_ctrl.count_high[10], 3 pins over) | sign-off run on r12 (clocks) |
+| Slew and capacitance | Liberty and SDC limits | met: worst slew 299.9 ps at SS against 320; capacitance passes (r09: 1 pin at 334.4 ps) | sign-off run on r12 (electrical) |
+| core_clk skew, every corner | at most 88.9 ps (twice the port window) | not met: 119.7 ps at SS, 100.8 at FF, 106.6 at TT (r09: 120.1, 100.9, 106.9) | make clock-check on r12 |
+| core_clk insertion at SS | at most 550 ps | 433.7 ps (r09: 433.9) | make clock-check on r12 |
+| SRAM clock-buffer input slew at TT | at most 60 ps | not met: 62.3 ps, 1 of 86 pins (r09: 71.9 ps) | make clock-check on r12 |
 | Static IR drop | within 3% | 2.00% on VDD (14.0 mV), 1.76% on VSS (r08: 1.86% and 1.73%) | sign-off run on r09 |
-| Routing, DRC, LVS | clean | 0 router violations; drc, lvs and grid pass | sign-off run on r09 |
+| Routing, DRC, LVS | clean | 0 router violations; routing, drc and lvs pass (grid passed on r09) | sign-off run on r12 |
 | SLVT share | at most 35% | 0% (LVT only) | make vt-share-final on r09 |
 | Scan shift through every chain | 16 chains | 16 of 16 on the final netlist | make scan-shift-final on r09 |
-| Bus plan | doc/bus_plan.rst | 58 of 58 items (stations, layers, stage slacks renewed from r09) | make bus-plan-check on r09 |
+| Bus plan | doc/bus_plan.rst | 58 of 58 items (stations, layers, stage slacks renewed from r12) | make bus-plan-check on r12 |
 | Hand-off views | Liberty within 5 ps of flat timing | every port group within 5 ps at SS, TT and FF | make views-check on r09 |
 
 ## Documents
