@@ -289,11 +289,12 @@ pins on their edges and layers, obstructions on every layer, VDD and VSS on M9),
 SS, TT and FF, the final netlist with and without its physical-only cells, a SPEF for each corner (the kit has one
 set of RC rules, so the three are the same extraction) and the SDC of each mode. Each model is written in a session
 of its own corner, from the functional constraints without their driving cells. The LEF and the Liberty models of
-r09 are committed under views/, and make views-update renews them after make views-check has passed.
+r12 are committed under views/, and make views-update renews them after make views-check has passed.
 
 make views-check reads each model back into OpenSTA against the functional constraints and compares its port timing
-with flat timing of the block at the same corner. On r09, as on r08, every port group agrees within 5 ps without
-derates. Two limits of the models matter at the chip level; their figures were measured on r08 and not again on r09:
+with flat timing of the block at the same corner. On r12, as on r09 and r08, every port group agrees within 5 ps
+without derates. Two limits of the models matter at the chip level. The derate figures were measured on r08 and not
+again on r09 or r12; the earliest-output figures are r08's, and on r12 the largest is 31.8 ps at SS:
 
 - The setup and hold arcs carry no on-chip variation of the block's own clock tree and input paths. With the 5%
   derates of the functional constraints, the models allow input arrivals up to 43 ps later (setup) and 42 ps earlier
@@ -340,8 +341,8 @@ configuration. They come from make clock-check on r12.
      - 60 ps
      - 62.3 ps at sram_clock_buffer_3_2/A, 1 of 86 inputs
 
-A make signoff from a clean checkout has not been run on the flow that built r12, so the views, the insertion delays
-above and the figures of the other checks are still those of r09 unless they name r12.
+A make signoff from a clean checkout has not been run on the flow that built r12, so the insertion delays above and
+the figures of the other checks are still those of r09 unless they name r12. The views are r12's.
 
 Abutment with the west and east neighbours has not been checked against their layouts, which are not part of this
 repository.

@@ -28,7 +28,9 @@ no longer matched a failure; they were removed after it. The one pending row lef
 skew 119.7 ps at SS, 100.8 at FF and 106.6 at TT against 88.9 ps, and one SRAM clock-buffer input at 62.3 ps at TT
 (make clock-check on r12). The other checks (IR drop, bench, coverage, mutants, gate-level simulation, equivalence,
 crossings, structure, placement, power, the constraint checks, [[rebuilt]] and the faults) were last judged on run
-r09, and no `make signoff` from a clean checkout has been run on the current flow. The RTL is frozen at commit 16bb9c0,
+r09, and no `make signoff` from a clean checkout has been run on the current flow. The committed views (views/) were
+renewed from r12 after make views-check passed on it, and the bus table passes make bus-plan-check on r12 (58 of 58).
+The RTL is frozen at commit 16bb9c0,
 and the outline with it (doc/plan.rst, RTL freeze).
 
 Run r09 (commit e3ae468, runs/r09.rst) was the first `make signoff` from a clean checkout: one make command, started
@@ -70,7 +72,7 @@ worst paths of r09.
 | SLVT share | at most 35% | 0% (LVT only) | make vt-share-final on r09 |
 | Scan shift through every chain | 16 chains | 16 of 16 on the final netlist | make scan-shift-final on r09 |
 | Bus plan | doc/bus_plan.rst | 58 of 58 items (stations, layers, stage slacks renewed from r12) | make bus-plan-check on r12 |
-| Hand-off views | Liberty within 5 ps of flat timing | every port group within 5 ps at SS, TT and FF | make views-check on r09 |
+| Hand-off views | Liberty within 5 ps of flat timing | every port group within 5 ps at SS, TT and FF | make views-check on r12 |
 
 ## Documents
 
