@@ -7,9 +7,9 @@ Chien search), hands m' to the hash engine, takes back the supports r1, r2 and e
 bit. Control is an AXI4-Lite register file at half the core clock. The block also carries the key-store DMA's
 265-bit feedthrough in two register stages.
 
-![Routed layout, run r09](runs/layout.png)
+![Routed layout, run r12](runs/layout.png)
 
-The routed layout of run r09, drawn by `make layout-picture` from its final database, with the 18 SRAM macros named
+The routed layout of run r12, drawn by `make layout-picture` from its final database, with the 18 SRAM macros named
 by bank, the standard cells coloured by the unit they belong to and the pins coloured by interface. The red, blue
 and green lines are the routed wires of every eighth bit of the feedthrough and of the bank-to-lane read buses. A
 cell without a hierarchical name takes its unit from its connected neighbours, so unit borders are approximate. The
