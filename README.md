@@ -30,8 +30,7 @@ skew 119.7 ps at SS, 100.8 at FF and 106.6 at TT against 88.9 ps, and one SRAM c
 crossings, structure, placement, power, the constraint checks, [[rebuilt]] and the faults) were last judged on run
 r09, and no `make signoff` from a clean checkout has been run on the current flow. The committed views (views/) were
 renewed from r12 after make views-check passed on it, and the bus table passes make bus-plan-check on r12 (58 of 58).
-The RTL is frozen at commit 16bb9c0,
-and the outline with it (doc/plan.rst, RTL freeze).
+The RTL is frozen at commit 16bb9c0, and the outline with it (doc/plan.rst, RTL freeze).
 
 Run r09 (commit e3ae468, runs/r09.rst) was the first `make signoff` from a clean checkout: one make command, started
 with an empty build folder and an empty HOME, built it from synthesis to GDS and the hand-off views, ran the own checks
