@@ -31,6 +31,9 @@ set hold_margin 8
 # (in ps, the unit of the pins' slack properties)
 set unbuffer_setup 10.0
 set unbuffer_hold 12.0
+# An upper tree net whose tree-buffer loads see more than this slew at SS is split (in ps, twice
+# the register clock pins' limit; in run r12 the five nets above it had 124 to 224 ps, the next 103)
+set tree_slew_limit 120.0
 
 # Extract the present wires and time every corner on them. Extraction runs on a copy of the
 # database in a session of its own, because it drops the detailed router's patches from the
@@ -75,6 +78,10 @@ proc clean {} {
   if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
     return 0
   }
+  global tree_slew_limit
+  if {[dict size [slow_tree_nets $tree_slew_limit]]} {
+    return 0
+  }
   dict for {name slew} [slow_clock_sinks 55.0] {
     set inst [[sta::sta_to_db_pin [sta::find_pin $name]] getInst]
     set cell [[$inst getMaster] getName]
@@ -113,6 +120,121 @@ set larger {
   BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L
   BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+}
+
+# Split the upper tree nets whose tree-buffer loads see more than LIMIT ps of slew at SS. The
+# clock tree is built on an estimate of M5 wires, and some of its nets come out of routing two to
+# three times as long as their span: in run r12, four nets of 195 to 257 um, each from a BUFx16f
+# to about ten leaf buffers 30 to 100 um away, gave their loads 186 to 224 ps of slew at SS and 65
+# to 95 ps more delay than the tree's other leaves, and their 271 registers were the ones more
+# than 88.9 ps after the earliest register. The loads more than half the farthest load's distance
+# from the driver get a BUFx16f at their centre; if two or more of the rest lie on average more
+# than 20 um from the driver, they get one too. The tree's dummy loads (clkload) stay on the
+# driver. The new nets have no wires until they are routed, so the arrivals below them are timed
+# early in this round; the next stage times them on their extracted wires.
+proc slow_tree_nets {limit} {
+  set slow [list [sta::find_scene slow]]
+  set nets {}
+  foreach clock {core_clk axi_clk} {
+    foreach vertex [clock_tree_pins $clock] {
+      set pin [$vertex pin]
+      if {[$pin is_top_level_port] || ![$pin is_load]} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]] || [string match sram_clock_buffer_* [$inst getName]]} continue
+      set slew 0.0
+      foreach edge {rise fall} {
+        set slew [expr {max($slew, [$vertex slew_scenes_string $edge $slow max 0 2])}]
+      }
+      if {$slew <= $limit} continue
+      set net [$iterm getNet]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+      if {![dict exists $nets [$net getName]] || [dict get $nets [$net getName]] < $slew} {
+        dict set nets [$net getName] $slew
+      }
+    }
+  }
+  return $nets
+}
+
+proc split_slow_tree_nets {limit} {
+  global block dbu stage
+  set nets [slow_tree_nets $limit]
+  set repeaters 0
+  dict for {name slew} $nets {
+    set net [$block findNet $name]
+    set driver [[$net getFirstOutput] getInst]
+    lassign [instance_centre $driver] dx dy
+    set loads {}
+    set farthest 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [string match clkload* [[$iterm getInst] getName]]} continue
+      lassign [instance_centre [$iterm getInst]] x y
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      set farthest [expr {max($farthest, $distance)}]
+      lappend loads [list $iterm $x $y $distance]
+    }
+    if {!$farthest} {
+      puts "$stage: $name ([format %.1f $slew] ps at SS) has its loads at its driver, left as it is"
+      continue
+    }
+    set far {}
+    set near {}
+    foreach load $loads {
+      if {[lindex $load 3] > $farthest / 2} {
+        lappend far $load
+      } else {
+        lappend near $load
+      }
+    }
+    set groups [list $far]
+    if {[llength $near] >= 2} {
+      lassign [loads_centre $near] nx ny
+      if {abs($nx - $dx) + abs($ny - $dy) > 20 * $dbu} {
+        lappend groups $near
+      }
+    }
+    set parts {}
+    foreach group $groups {
+      lassign [loads_centre $group] cx cy
+      set pins {}
+      foreach load $group {
+        set iterm [lindex $load 0]
+        lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+      insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net $name -load_pins $pins -buffer_name tree_repeater_$repeaters \
+        -net_name tree_repeater_net_$repeaters
+      set new_net [[lindex $group 0 0] getNet]
+      $new_net setSigType CLOCK
+      set buffer [[$new_net getFirstOutput] getInst]
+      $buffer setLocation $cx $cy
+      $buffer setPlacementStatus PLACED
+      touch $new_net
+      lappend parts [format "%d loads behind %s at %.1f %.1f um" [llength $group] [$buffer getName] \
+        [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]]
+      incr repeaters
+    }
+    touch $net
+    puts [format "$stage: %s (%.1f ps at SS, %d loads, farthest %.1f um from %s) split: %s" $name $slew \
+      [llength $loads] [expr {double($farthest) / $dbu}] [$driver getName] [join $parts {; }]]
+  }
+  puts "$stage: [dict size $nets] upper tree nets split by $repeaters repeaters"
+}
+
+# Centre of an instance, and the centre of a list of loads {iterm x y distance}, in database units
+proc instance_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc loads_centre {loads} {
+  set sx 0
+  set sy 0
+  foreach load $loads {
+    set sx [expr {$sx + [lindex $load 1]}]
+    set sy [expr {$sy + [lindex $load 2]}]
+  }
+  return [list [expr {$sx / [llength $loads]}] [expr {$sy / [llength $loads]}]]
 }
 
 # Mark a net for rerouting
@@ -208,6 +330,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set resized 0
   set sink_buffers 0
   set drivers {}
+  set macro_drivers {}
   dict for {name slew} [slow_clock_sinks 55.0] {
     set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
     set inst [$iterm getInst]
@@ -223,8 +346,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set cell [[$inst getMaster] getName]
     set register [expr {[string match SDF* $cell] || [string match DFF* $cell]}]
     # Only the sinks that the sign-off and the own clock check judge: register clock pins, the
-    # SRAM clock buffers' inputs and the macros' clock pins. The upper tree's inputs are left,
-    # since a change there moves the arrival of every register below it.
+    # SRAM clock buffers' inputs and the macros' clock pins. The upper tree's inputs are not sized
+    # for slew here, since a change there moves the arrival of every register below it; only
+    # its slowest nets are split, below, to bring their late registers in.
     if {!$register && ![string match sram_clock_buffer_* [$inst getName]] && ![[$inst getMaster] isBlock]} continue
     if {$upper && $register} {
       insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -load_pins [list [sta::find_pin $name]] \
@@ -243,7 +367,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
     if {![dict exists $drivers $driver_name] || [dict get $drivers $driver_name] < $slew} {
       dict set drivers $driver_name $slew
     }
+    if {!$register} {
+      dict set macro_drivers $driver_name 1
+    }
   }
+  # A driver behind an SRAM clock buffer or a macro clock pin over 65 ps is sized two steps up:
+  # in run r10 one step took sram_clock_buffer_3_1 from 71.9 ps at its load to 62.3 ps (r12's
+  # final extraction), still over the own clock check's 60 ps
   dict for {name slew} $drivers {
     set inst [$block findInst $name]
     set cell [[$inst getMaster] getName]
@@ -251,12 +381,17 @@ for {set round 1} {$round <= $rounds} {incr round} {
       puts [format "$stage: %.1f ps behind %s (%s), left as it is" $slew $name $cell]
       continue
     }
-    $inst swapMaster [[ord::get_db] findMaster [dict get $larger $cell]]
-    puts [format "$stage: %.1f ps behind %s, %s resized to %s" $slew $name $cell [dict get $larger $cell]]
+    set new_cell [dict get $larger $cell]
+    if {[dict exists $macro_drivers $name] && $slew > 65.0 && [dict exists $larger $new_cell]} {
+      set new_cell [dict get $larger $new_cell]
+    }
+    $inst swapMaster [[ord::get_db] findMaster $new_cell]
+    puts [format "$stage: %.1f ps behind %s, %s resized to %s" $slew $name $cell $new_cell]
     incr resized
   }
   puts "$stage: $sink_buffers clock sinks given a buffer of their own"
   puts "$stage: $resized clock drivers resized"
+  split_slow_tree_nets $tree_slew_limit
 
   # Slew and capacitance, setup at SS, then hold at every corner, on the extracted wires
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* SDF*}
