@@ -401,16 +401,16 @@ every corner; then slew and capacitance, setup to +5 ps at SS and hold to +8 ps 
 resized cells are legalized, with one site of padding on each side, and only the nets they touch, with the nets of up
 to ten pins of the cells within 1 um of them, are routed again.
 
-The round also splits the slowest nets of the tree's upper levels. Read on r12's final extraction at SS, the
-registers more than 88.9 ps after the earliest (271 of 14,475) all hung below four nets, each from a BUFx16f to about
-ten leaf buffers 30 to 100 um away, routed in 146 to 257 um of wire: their loads saw 186 to 224 ps of slew, and the
-wire and the slowed leaf buffer cost 65 to 95 ps more than at the tree's other leaves. Without those four subtrees
-the core_clk skew was 82.7, 64.3 and 59.2 ps at SS, TT and FF. A tree net whose tree-buffer loads see more than
-120 ps of slew at SS (twice the clock-pin limit; five nets in r12, the next at 103 ps) therefore gets a BUFx16f at
-the centre of its loads more than half the farthest load's distance from the driver, and another at the centre of
-the rest when two or more of them lie on average over 20 um away. The tree's dummy loads stay on the driver. The
-other upper-level nets are left alone, since a change there moves every register below them. The new nets are timed
-without wires in the round (a probe session on r12's final database, not part of the flow, timed the skew at 82.7 ps at SS once the five nets were
+The round also splits the slowest nets of the tree's upper levels. Read on r12's final extraction at SS, the registers
+more than 88.9 ps after the earliest (271 of 14,475) all hung below four nets, each from a BUFx16f to about ten leaf
+buffers 30 to 100 um away, routed in 146 to 257 um of wire: their loads saw 186 to 224 ps of slew, and the wire and
+the slowed leaf buffer cost 65 to 95 ps more than at the tree's other leaves. Without those four subtrees the core_clk
+skew was 82.7, 64.3 and 59.2 ps at SS, TT and FF. A tree net whose tree-buffer loads see more than 120 ps of slew at
+SS (twice the clock-pin limit; five nets in r12, the next at 103 ps) therefore gets a BUFx16f at the centre of its
+loads more than half the farthest load's distance from the driver, and another at the centre of the rest when two or
+more of them lie on average over 20 um away. The tree's dummy loads stay on the driver. The other upper-level nets are
+left alone, since a change there moves every register below them. The new nets are timed without wires in the round (a
+probe session on r12's final database, not part of the flow, timed the skew at 82.7 ps at SS once the five nets were
 split, with setup at -37.0 ps and hold at -23.8 ps at FF before any repair), so the round's repair works from early
 arrivals below them, and the fix stage after it times them on their extracted wires.
 
