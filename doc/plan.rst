@@ -391,7 +391,7 @@ offset because the new nets have no wires yet (in r08 three buffers timed at +28
 
 The post-route repair reroutes every signal net after it, so its own slack does not hold: in run r09 it timed
 -5.3 ps of setup and +12.0 ps of hold at FF, and the rerouted design missed by 49.9 and 19.6 ps. An incremental
-repair stage (flow/repair.tcl) follows it and keeps the wires. Each round extracts the routed database in a session
+repair stage (flow/repair.tcl) follows it and keeps the wires. Its one round extracts the routed database in a session
 of its own, times SS, TT and FF on the extracted wires, and mends what misses: a register clock pin over 55 ps at TT
 on a net that also drives tree buffers gets a BUFx4 of its own beside it, and the driver behind any other register,
 SRAM-buffer or macro clock pin over 55 ps is sized one step up (two steps behind an SRAM clock buffer or a macro clock
@@ -399,7 +399,8 @@ pin over 65 ps, since one step took the worst SRAM clock-buffer input from 71.9 
 hold cell on a path within 10 ps of missing setup is taken out where every path through it keeps 12 ps of hold at
 every corner; then slew and capacitance, setup to +5 ps at SS and hold to +8 ps at every corner. Only the new and
 resized cells are legalized, with one site of padding on each side, and only the nets they touch, with the nets of up
-to ten pins of the cells within 1 um of them, are routed again.
+to ten pins of the cells within 1 um of them, are routed again, by flow/droute.sh as in the fix stage below: in run
+r13 the stage's own detailed route, in the session of the repair, stopped with DRT-1231 on a register's scan input.
 
 The round also splits the slowest nets of the tree's upper levels. Read on r12's final extraction at SS, the registers
 more than 88.9 ps after the earliest (271 of 14,475) all hung below four nets, each from a BUFx16f to about ten leaf

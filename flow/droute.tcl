@@ -22,7 +22,11 @@ if {[file exists $stopped]} {
   close $channel
   foreach name $names {
     set unrouted 0
-    foreach iterm [[$block findInst $name] getITerms] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "$stage: no instance $name, named by DRT-1231 in an earlier attempt"
+    }
+    foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]

@@ -19,10 +19,8 @@ ROUTE_THREADS := 12
 OPENROAD_ROUTE := openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
 
 # The post-route repair reroutes the whole block, on the same 12 threads. The incremental repair
-# after it runs at most REPAIR_ROUNDS rounds.
+# after it runs one round and routes its changes as the fix stage does.
 ECO_THREADS := 12
-REPAIR_ROUNDS := 1
-export REPAIR_ROUNDS
 
 # The incremental repair's detailed routing holds the whole block: on 12 threads it reached the
 # machine's 48 GB, so it runs on 8
@@ -111,8 +109,9 @@ eco_AFTER := route extract
 eco_OUTPUTS := $(FLOW_OUT)/eco.odb
 
 # The incremental repair rounds on the extracted wires, after the post-route repair
-repair_FILES := flow/repair.tcl flow/extract.tcl flow/report.tcl flow/netnames.tcl flow/kit.tcl $(FUNC_SDC)
-repair_VALUES := FLOW_HOME=$(FLOW_HOME) REPAIR_THREADS=$(REPAIR_THREADS) REPAIR_ROUNDS=$(REPAIR_ROUNDS)
+repair_FILES := flow/repair.tcl flow/incremental.tcl flow/droute.tcl flow/droute.sh flow/extract.tcl flow/report.tcl \
+  flow/netnames.tcl flow/kit.tcl $(FUNC_SDC)
+repair_VALUES := FLOW_HOME=$(FLOW_HOME) REPAIR_THREADS=$(REPAIR_THREADS)
 repair_AFTER := eco
 repair_OUTPUTS := $(FLOW_OUT)/repair.odb
 
@@ -247,6 +246,7 @@ $(FLOW_OUT)/eco.odb: $(call stage_needs,eco) | $(FLOW_OUT)/route.odb $(FLOW_OUT)
 $(FLOW_OUT)/repair.odb: $(call stage_needs,repair) | $(FLOW_OUT)/eco.odb
 	$(call stage_begin,repair)
 	$(TIMED) openroad -no_init -no_splash -threads $(REPAIR_THREADS) -exit -log $(FLOW_OUT)/logs/repair.log flow/repair.tcl
+	$(call stage_time,repair_route) flow/droute.sh repair $(REPAIR_THREADS)
 	$(call stage_end,repair)
 
 $(FLOW_OUT)/fix.odb: $(call stage_needs,fix) | $(FLOW_OUT)/repair.odb

@@ -3,16 +3,14 @@
 # The post-route repair (flow/eco.tcl) times the design on the routed wires, then reroutes every
 # signal net, so the slack that it reaches does not hold: in run r09 it timed -5.3 ps of setup and
 # +12.0 ps of hold at FF, and the rerouted design missed by 49.9 and 19.6 ps. This stage keeps the
-# wires. Each round extracts the present wires, times every corner on them, mends what misses,
+# wires. Its one round extracts the present wires, times every corner on them, mends what misses,
 # and reroutes only the nets that the round changed and the nets of the cells beside new ones.
 
 set corners {slow fast typical}
 source flow/kit.tcl
 set out $::env(FLOW_OUT)
-set source_db [expr {[info exists ::env(REPAIR_SOURCE)] ? $::env(REPAIR_SOURCE) : "$out/eco.odb"}]
-set result_db [expr {[info exists ::env(REPAIR_RESULT)] ? $::env(REPAIR_RESULT) : "$out/repair.odb"}]
-set rounds [expr {[info exists ::env(REPAIR_ROUNDS)] ? $::env(REPAIR_ROUNDS) : 2}]
-read_db $source_db
+# One round: its changes are routed by flow/droute.sh in sessions of their own
+read_db $out/eco.odb
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set reports $out/reports
@@ -245,7 +243,7 @@ proc touch {net} {
   }
 }
 
-for {set round 1} {$round <= $rounds} {incr round} {
+for {set round 1} {$round <= 1} {incr round} {
   set stage repair$round
   time_on_wires before$round
   report_stage ${stage}_before
@@ -488,13 +486,17 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
   }
   puts "$stage: $unrouted nets unrouted"
-  set_routing_layers -signal M2-M7 -clock M4-M7
-  detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1
-  puts "$stage: [drt::detailed_route_num_drvs] violations after detailed routing"
+
+  # flow/droute.sh routes the unrouted nets in sessions of its own, writes repair.odb and times
+  # it (repair_after). In run r13 this round's own detailed route stopped with DRT-1231 (a pin
+  # without an access point) on a register's scan input beside the changes; droute.sh starts
+  # again from the unrouted database with that cell's signal nets unrouted too.
+  write_db $out/repair_unrouted.odb
+  puts "$stage: wrote $out/repair_unrouted.odb for flow/droute.sh"
+  exit
 }
 
-time_on_wires after
-report_stage repair_after
-report_clock_tree repair_after
-write_db $result_db
-puts "repair: wrote $result_db"
+# Nothing to repair: the source stands as the result
+file delete $out/repair_unrouted.odb
+write_db $out/repair.odb
+puts "repair: wrote $out/repair.odb"

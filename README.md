@@ -98,14 +98,13 @@ machine shared with other jobs. Single steps are `make model-check`, `make bench
 `make floorplan`, `make pdn`, `make place`, `make scan`, `make constraints-check`, `make early`, `make
 floorplan-check`, `make four-state`, `make scan-shift` and `make vt-share`. The later stages are `make cts`, `make
 groute`, `make route`, `make eco` (extraction and repair on the routed database, then a new detailed route of
-every signal net), `make repair` (repair rounds on the extracted wires, each rerouting only the nets it changed;
-REPAIR_ROUNDS, 1 by default), `make fix` (one more such round for the last misses, with wider margins and long nets
-split for slew) and `make final`, and `make placement-picture` redraws the placement picture.
+every signal net), `make repair` (one repair round on the extracted wires, which also splits the clock tree's
+slowest upper nets, rerouting only the nets it changed), `make fix` (one more such round for the last misses, with
+wider margins and long nets split for slew) and `make final`, and `make placement-picture` redraws the placement picture.
 
 A flow stage runs again only when the content of its inputs changes: its scripts, the RTL and SDC that it reads, the
-values it runs with (thread counts, ECO_SOURCE, ECO_SPEF and ECO_RESULT for the post-route repair, and
-REPAIR_ROUNDS) and the outputs of the
-stages before it. File dates play no part, so a build/ restored under a fresh checkout is kept as it is. Each stage
+values it runs with (thread counts, and ECO_SOURCE, ECO_SPEF and ECO_RESULT for the post-route repair) and the
+outputs of the stages before it. File dates play no part, so a build/ restored under a fresh checkout is kept as it is. Each stage
 writes a stamp with these hashes to build/flow/stamps, and `make flow-status` shows which stages a build would run.
 To run a stage again, with every stage after it, delete its output. An edit of a recipe in flow/flow.mk is not seen,
 because only scripts and values are hashed, so delete the output in that case too. Outputs from a build made before
