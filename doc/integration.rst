@@ -342,7 +342,11 @@ configuration. They come from make clock-check on r12.
      - 62.3 ps at sram_clock_buffer_3_2/A, 1 of 86 inputs
 
 A make signoff from a clean checkout has not been run on the flow that built r12, so the insertion delays above and
-the figures of the other checks are still those of r09 unless they name r12. The views are r12's.
+the figures of the other checks are still those of r09 unless they name r12. The views are r12's. A clean run of the
+current flow (r13) has not finished: its repair stage, which splits the clock tree's slowest upper nets, reports a
+core_clk skew of 81.1 ps at SS, 56.4 ps at TT and 51.6 ps at FF on its own extraction, a flow figure that the own
+clock check has not yet confirmed on a final database. The clock insertion at the block's registers moves with it
+(mean 432.8 ps at SS in that report, against 433.7 ps on r12), so the views will change with r13.
 
 Abutment with the west and east neighbours has not been checked against their layouts, which are not part of this
 repository.

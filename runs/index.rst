@@ -125,3 +125,12 @@ routing and detailed routing. Area is the standard-cell area from the placement 
      - 
      - 0
      - 15,509
+   * - r13
+     - make signoff from an empty build (commits 582db2e, 77bd755 and 0ffe06b in one clone, runs/r13.rst): the repair stage splits the tree's six slowest upper nets and routes with flow/droute.sh
+     - Repair stage, timed on its own extraction (core_clk skew 81.1 / 56.4 / 51.6 ps at SS / TT / FF); fix stage not finished
+     - -13.7
+     - -13.7
+     - +4.8 (FF)
+     - 
+     - 0
+     - 15,504

@@ -32,6 +32,15 @@ r09, and no `make signoff` from a clean checkout has been run on the current flo
 renewed from r12 after make views-check passed on it, and the bus table passes make bus-plan-check on r12 (58 of 58).
 The RTL is frozen at commit 16bb9c0, and the outline with it (doc/plan.rst, RTL freeze).
 
+A second clean run, r13 (runs/r13.rst), was started on this flow as the closing run and has not finished. It
+reproduced r09's build byte for byte up to the post-route repair. Its repair stage now also splits the clock tree's
+slowest upper nets, whose routed wires had made the 271 latest registers late (commit 77bd755), and routes its changes
+with flow/droute.sh (commit 0ffe06b, after its own detailed route stopped with DRT-1231). On that stage's own
+extraction the core_clk skew is 81.1 ps at SS, 56.4 at TT and 51.6 at FF, within the plan's 88.9 ps, with every port
+register in its window, setup -13.7 ps at SS on one endpoint and hold +4.8 ps at FF; the fix stage after it was still
+routing when these figures were taken. These are flow figures: the own clock check, the final stage and the sign-off
+run have not been run on r13, so the clock check's pending row stands.
+
 Run r09 (commit e3ae468, runs/r09.rst) was the first `make signoff` from a clean checkout: one make command, started
 with an empty build folder and an empty HOME, built it from synthesis to GDS and the hand-off views, ran the own checks
 and the full sign-off run in both modes (`--record`). It missed setup at SS (-49.9 ps), hold (-19.6 ps at FF),
@@ -63,7 +72,7 @@ worst paths of r09.
 | Port registers near the mean clock arrival | within 44.4 ps, every corner | met at SS, TT and FF (worst 39.3 ps at SS; r09: met, 39.4 ps in the flow report) | sign-off run on r12 (clocks) |
 | Clock-pin slew at TT | at most 60 ps | met: 46.3 ps (r09: 127.7 ps at u_ctrl.count_high[10], 3 pins over) | sign-off run on r12 (clocks) |
 | Slew and capacitance | Liberty and SDC limits | met: worst slew 299.9 ps at SS against 320; capacitance passes (r09: 1 pin at 334.4 ps) | sign-off run on r12 (electrical) |
-| core_clk skew, every corner | at most 88.9 ps (twice the port window) | not met: 119.7 ps at SS, 100.8 at FF, 106.6 at TT (r09: 120.1, 100.9, 106.9) | make clock-check on r12 |
+| core_clk skew, every corner | at most 88.9 ps (twice the port window) | not met: 119.7 ps at SS, 100.8 at FF, 106.6 at TT (r09: 120.1, 100.9, 106.9); r13's repair stage report: 81.1, 51.6, 56.4 (flow figure, own check not run) | make clock-check on r12; r13 repair_after |
 | core_clk insertion at SS | at most 550 ps | 433.7 ps (r09: 433.9) | make clock-check on r12 |
 | SRAM clock-buffer input slew at TT | at most 60 ps | not met: 62.3 ps, 1 of 86 pins (r09: 71.9 ps) | make clock-check on r12 |
 | Static IR drop | within 3% | 2.00% on VDD (14.0 mV), 1.76% on VSS (r08: 1.86% and 1.73%) | sign-off run on r09 |
