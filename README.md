@@ -37,8 +37,8 @@ reproduced r09's build byte for byte up to the post-route repair. Its repair sta
 slowest upper nets, whose routed wires had made the 271 latest registers late (commit 77bd755), and routes its changes
 with flow/droute.sh (commit 0ffe06b, after its own detailed route stopped with DRT-1231). On that stage's own
 extraction the core_clk skew is 81.1 ps at SS, 56.4 at TT and 51.6 at FF, within the plan's 88.9 ps, with every port
-register in its window, setup -13.7 ps at SS on one endpoint and hold +4.8 ps at FF; the fix stage after it was still
-routing when these figures were taken. These are flow figures: the own clock check, the final stage and the sign-off
+register in its window, setup -13.7 ps at SS on one endpoint and hold +4.8 ps at FF. The fix stage after it (setup +12.4 ps and hold
++12.0 ps before routing) was stopped during its detailed route, and runs again when the make continues. These are flow figures: the own clock check, the final stage and the sign-off
 run have not been run on r13, so the clock check's pending row stands.
 
 Run r09 (commit e3ae468, runs/r09.rst) was the first `make signoff` from a clean checkout: one make command, started
