@@ -123,7 +123,7 @@ The fix stage
 The fix stage started on the repair's result: it split four nets for slew at SS (place10801/A at 334.3 ps and
 three pins at 304.9 to 313.0 ps), sized 13 cells up for 6 setup endpoints and added hold cells for 181 endpoints.
 Timed before routing (fix_repaired): setup +12.4 ps at SS, hold +12.0 / +12.2 / +15.3 ps at FF / TT / SS; 201 new or
-resized cells, 5,935 nets unrouted. Its detailed route was stopped by hand about 10 minutes in, before it could have ended
+resized cells, 5,935 nets unrouted. Its detailed route was stopped by hand about 3 minutes in, before it could have ended
 (r12's took 63 minutes), to leave the machine to the CI run of the landing commit; the make marks the stage as
 started, so it runs again in full when the make continues. The fix stage, the final stage, the views, the own checks
 and the sign-off run of r13 have not run to an end.
