@@ -32,14 +32,15 @@ r09, and no `make signoff` from a clean checkout has been run on the current flo
 renewed from r12 after make views-check passed on it, and the bus table passes make bus-plan-check on r12 (58 of 58).
 The RTL is frozen at commit 16bb9c0, and the outline with it (doc/plan.rst, RTL freeze).
 
-A second clean run, r13 (runs/r13.rst), was started on this flow as the closing run and has not finished. It
-reproduced r09's build byte for byte up to the post-route repair. Its repair stage now also splits the clock tree's
-slowest upper nets, whose routed wires had made the 271 latest registers late (commit 77bd755), and routes its changes
-with flow/droute.sh (commit 0ffe06b, after its own detailed route stopped with DRT-1231). On that stage's own
-extraction the core_clk skew is 81.1 ps at SS, 56.4 at TT and 51.6 at FF, within the plan's 88.9 ps, with every port
-register in its window, setup -13.7 ps at SS on one endpoint and hold +4.8 ps at FF. The fix stage after it (setup +12.4 ps and hold
-+12.0 ps before routing) was stopped during its detailed route, and runs again when the make continues. These are flow figures: the own clock check, the final stage and the sign-off
-run have not been run on r13, so the clock check's pending row stands.
+A second clean run, r13, was started as the closing run of this flow and has not finished (one clone, commits
+582db2e, 77bd755 and 0ffe06b; runs/r13.rst says which stages each ran). It reproduced r09's build byte for byte up
+to the post-route repair. Its repair stage now also splits the clock tree's slowest upper nets, whose routed wires
+had made the 271 latest registers late (commit 77bd755), and routes its changes with flow/droute.sh (commit 0ffe06b,
+after its own detailed route stopped with DRT-1231). On that stage's own extraction the core_clk skew is 81.1 ps at
+SS, 56.4 at TT and 51.6 at FF, within the plan's 88.9 ps, with every port register in its window, setup -13.7 ps at
+SS on one endpoint and hold +4.8 ps at FF. The fix stage after it (setup +12.4 ps and hold +12.0 ps before routing)
+was stopped during its detailed route, and runs again when the make continues. These are flow figures: the own clock
+check, the final stage and the sign-off run have not been run on r13, so the clock check's pending row stands.
 
 Run r09 (commit e3ae468, runs/r09.rst) was the first `make signoff` from a clean checkout: one make command, started
 with an empty build folder and an empty HOME, built it from synthesis to GDS and the hand-off views, ran the own checks
