@@ -12,11 +12,11 @@ cycle.
 Buses
 -----
 
-The table gives every long bus of run r12 with its width, its registers from end to end, the layers that carry
+The table gives every long bus of run r13 with its width, its registers from end to end, the layers that carry
 most of its routed wire, and the worst setup slack of each stage at SS in the func mode, on extracted parasitics
 with 5% OCV. The first and last registers of a chain are its ends, and those between are its stations.
 
-.. csv-table:: Long buses of run r12
+.. csv-table:: Long buses of run r13
    :header: "Bus", "Width", "Registers from end to end", "Layers", "Stage slack at SS (ps)"
    :widths: 10, 6, 62, 8, 14
 
@@ -24,21 +24,21 @@ with 5% OCV. The first and last registers of a chain are its ends, and those bet
    "Lane A1", 128, "``g_lane[1].u_bank_{h,u}.rdata > u_product_a.g_lane[1].u_lane.station > u_product_a.g_lane[1].u_lane.word``", "M2-M4", "406, 231"
    "Lane A2", 128, "``g_lane[2].u_bank_{h,u}.rdata > u_product_a.g_lane[2].u_lane.station > u_product_a.g_lane[2].u_lane.word``", "M2-M4", "467, 345"
    "Lane A3", 128, "``g_lane[3].u_bank_{h,u}.rdata > u_product_a.g_lane[3].u_lane.station > u_product_a.g_lane[3].u_lane.word``", "M2-M4", "479, 301"
-   "Lane B0", 128, "``g_lane[0].u_bank_s.rdata > u_product_b.g_lane[0].u_lane.station > u_product_b.g_lane[0].u_lane.word``", "M3-M6", "525, 140"
-   "Lane B1", 128, "``g_lane[1].u_bank_s.rdata > u_product_b.g_lane[1].u_lane.station > u_product_b.g_lane[1].u_lane.word``", "M3-M6", "517, 111"
-   "Lane B2", 128, "``g_lane[2].u_bank_s.rdata > u_product_b.g_lane[2].u_lane.station > u_product_b.g_lane[2].u_lane.word``", "M2-M4", "333, 244"
-   "Lane B3", 128, "``g_lane[3].u_bank_s.rdata > u_product_b.g_lane[3].u_lane.station > u_product_b.g_lane[3].u_lane.word``", "M2-M4", "401, 244"
-   "Source A", 128, "``u_bank_v.rdata, acc_a{0-1}_rdata > u_product_a.source_station > u_product_a.source_aligned``", "M3-M6", "314, 654"
-   "Source B", 128, "``acc_b{0-1}_rdata > u_product_b.source_station > u_product_b.source_aligned``", "M3-M5", "278, 623"
-   "Accumulator A", 128, "``u_product_a.g_lane[{0-3}].u_lane.word, u_product_a.source_aligned > u_product_a.sum > u_bank_acc_a{0-1}.bank_wdata > u_bank_acc_a{0-1}.g_sram.u_sram.u_macro``", "M3-M6", "503, 424, 528"
-   "Accumulator B", 128, "``u_product_b.g_lane[{0-3}].u_lane.word, u_product_b.source_aligned > u_product_b.sum > u_bank_acc_b{0-1}.bank_wdata > u_bank_acc_b{0-1}.g_sram.u_sram.u_macro``", "M3-M6", "396, 495, 344"
-   "Load write", 128, "``g_lane[0].u_bank_h.req_wdata > g_lane[0].u_bank_{h,u,s}.bank_wdata, u_bank_v.bank_wdata > g_lane[{0-3}].u_bank_{h,u,s}.g_sram.u_sram.u_macro, u_bank_v.g_sram.u_sram.u_macro``", "M3-M6", "366, 165"
-   "Decoder read", 128, "``acc_a{0-1}_rdata > u_rm_decoder.ones``", "M3-M7", "326"
+   "Lane B0", 128, "``g_lane[0].u_bank_s.rdata > u_product_b.g_lane[0].u_lane.station > u_product_b.g_lane[0].u_lane.word``", "M3-M6", "485, 136"
+   "Lane B1", 128, "``g_lane[1].u_bank_s.rdata > u_product_b.g_lane[1].u_lane.station > u_product_b.g_lane[1].u_lane.word``", "M3-M6", "449, 119"
+   "Lane B2", 128, "``g_lane[2].u_bank_s.rdata > u_product_b.g_lane[2].u_lane.station > u_product_b.g_lane[2].u_lane.word``", "M2-M4", "333, 242"
+   "Lane B3", 128, "``g_lane[3].u_bank_s.rdata > u_product_b.g_lane[3].u_lane.station > u_product_b.g_lane[3].u_lane.word``", "M2-M4", "399, 249"
+   "Source A", 128, "``u_bank_v.rdata, acc_a{0-1}_rdata > u_product_a.source_station > u_product_a.source_aligned``", "M3-M6", "315, 654"
+   "Source B", 128, "``acc_b{0-1}_rdata > u_product_b.source_station > u_product_b.source_aligned``", "M3-M5", "277, 623"
+   "Accumulator A", 128, "``u_product_a.g_lane[{0-3}].u_lane.word, u_product_a.source_aligned > u_product_a.sum > u_bank_acc_a{0-1}.bank_wdata > u_bank_acc_a{0-1}.g_sram.u_sram.u_macro``", "M3-M6", "503, 427, 533"
+   "Accumulator B", 128, "``u_product_b.g_lane[{0-3}].u_lane.word, u_product_b.source_aligned > u_product_b.sum > u_bank_acc_b{0-1}.bank_wdata > u_bank_acc_b{0-1}.g_sram.u_sram.u_macro``", "M3-M6", "396, 492, 346"
+   "Load write", 128, "``g_lane[0].u_bank_h.req_wdata > g_lane[0].u_bank_{h,u,s}.bank_wdata, u_bank_v.bank_wdata > g_lane[{0-3}].u_bank_{h,u,s}.g_sram.u_sram.u_macro, u_bank_v.g_sram.u_sram.u_macro``", "M3-M6", "367, 163"
+   "Decoder read", 128, "``acc_a{0-1}_rdata > u_rm_decoder.ones``", "M3-M7", "372"
    "Compare read", 128, "``acc_a{0-1}_rdata, g_lane[0].u_bank_u.rdata, acc_b{0-1}_rdata, u_bank_v.rdata > u_compare.partial_u, u_compare.partial_v``", "M3-M6", "151"
-   "Index write", 64, "``idx_tdata (port) > u_index_if.beat_data > index_idx_wdata > u_bank_idx.bank_wdata > u_bank_idx.g_sram.u_sram.u_macro``", "M2-M4", "203, 678, 663, 519"
-   "Index read", 60, "``idx_rdata > u_ctrl.staged_index > pass_index > g_lane[{0-3}].u_bank_{h,u,s}.bank_addr``", "M2-M5", "86, 654, 222"
-   "Result", 128, "``message > res_tdata > res_tdata (port)``", "M2-M4", "543, 381"
-   "Feedthrough", 265, "``ft_in_{data,tag,valid} (port) > u_feedthrough.entry_{data,tag,valid} > ft_out_{data,tag,valid} > ft_out_{data,tag,valid} (port)``", "M5-M7", "90, 315, 275"
+   "Index write", 64, "``idx_tdata (port) > u_index_if.beat_data > index_idx_wdata > u_bank_idx.bank_wdata > u_bank_idx.g_sram.u_sram.u_macro``", "M2-M4", "205, 678, 663, 519"
+   "Index read", 60, "``idx_rdata > u_ctrl.staged_index > pass_index > g_lane[{0-3}].u_bank_{h,u,s}.bank_addr``", "M2-M5", "83, 653, 222"
+   "Result", 128, "``message > res_tdata > res_tdata (port)``", "M2-M4", "542, 379"
+   "Feedthrough", 265, "``ft_in_{data,tag,valid} (port) > u_feedthrough.entry_{data,tag,valid} > ft_out_{data,tag,valid} > ft_out_{data,tag,valid} (port)``", "M5-M7", "91, 317, 274"
 
 The names are those of the routed netlist. Braces expand as in a shell, ``{0-3}`` to 0 through 3 and ``{h,u}`` to
 each name in turn, and "(port)" marks block pins. A stage's figure is the worst over all its bits, in the order of
@@ -46,7 +46,7 @@ the chain. Synthesis names some registers after the net that they drive, so the 
 register appears as ``g_lane[0].u_bank_h.req_wdata`` and the index interface's as ``index_idx_wdata``. It has also
 merged the bank write registers of the four copies of each vector into one, so ``g_lane[0].u_bank_h.bank_wdata``
 drives all four h macros across the north row, and the far copy (h0) sets the load write bus's second stage (80 ps
-in r08, 191 ps in r09, 166 ps in r12). A lane
+in r08, 191 ps in r09, 166 ps in r12, 163 ps in r13). A lane
 of product A ORs the output registers of its h and u banks into one station, since only one copy reads in a pass.
 The funnel's low bits come from its window registers, which follow the station, so not every bit of a funnel
 register is fed by the station.
@@ -63,7 +63,7 @@ In r06 (not looked at again in r08) the placer kept lane A3's station
 the station does not split the wire. The funnel stage carries the wire from
 the pair toward product A's XOR point instead, and both stages of lane A3 keep more than 260 ps. The longest lane
 wires are in product B. The funnel registers of lanes B0 and B1 sit 90 to 140 um east of their stations, toward
-product B's XOR point, so their funnel stages (140 and 111 ps in r12, 137 and 111 ps in r09) are the tightest lane
+product B's XOR point, so their funnel stages (136 and 119 ps in r13, 140 and 111 ps in r12) are the tightest lane
 stages, and in r08 the placer had spread the station of B0 along that wire (not looked at again in r09).
 
 Layers
@@ -75,7 +75,7 @@ not compete with the bank buses in the middle band. flow/bus_layers.tcl holds it
 layer range for every signal net, so the script routes the feedthrough's wires between its two stages again, with
 the range narrowed to M5 to M7, in an incremental pass right after the first global routing, and stops on
 overflow. In r08 this took the feedthrough from 77% of its wire on M5 to M7 (r06, routed before the step) to 90%,
-75% of it on M6, and in r09 and r12 to 88%, 71% on M6. The other buses are left to the router, and their Layers column gives the range that carries most
+75% of it on M6, and in r09, r12 and r13 to 88%, 71% on M6. The other buses are left to the router, and their Layers column gives the range that carries most
 of their wire.
 
 Check
@@ -91,6 +91,6 @@ layers, or when a stage's slack differs from the table by more than 10 ps. Its l
 RUN=rNN`` renews the slack column and the run's name from it; stations and layers are renewed by hand. make signoff runs it with the other checks of the routed design, and while it fails it stands in
 signoff/pending.
 
-The figures come from run r12 (the slack column was renewed from the check's log on its database, by
+The figures come from run r13 (the slack column was renewed from the check's log on its database, by
 checks/bus_plan_table.py). On r06 the flow's extraction (final.spef) and the sign-off command's SS extraction gave
 the same stage slacks.

@@ -15,7 +15,7 @@ The origin is the lower left corner of the outline. A signal pin is a rectangle 
 0.024 um wide on M4 and M5 and 0.032 um wide on M6. The pins of a row follow the order in the table at a fixed
 pitch, and pin k of a row has its centre at the first position plus k times the pitch. North and south rows count
 from west to east, and east and west rows from south to north. The positions were read from the routed database of
-r06 and follow the pin order of the floorplan script.
+r06 and follow the pin order of the floorplan script; the LEF abstract of r13 gives the same positions.
 
 .. list-table::
    :header-rows: 1
@@ -129,8 +129,8 @@ pin and time the paths between the two clocks as synchronous paths. They assume 
 with 27 ps of setup and 8 ps of hold uncertainty, and any skew between the pins comes out of the crossing paths.
 
 The port budgets count from the mean clock arrival at the registers of the block, not from the clock pin. The chip
-tree must therefore be balanced against the insertion delay below (r09, final stage report, mean over the
-registers, earliest and latest in parentheses). Inputs are timed as driven by a BUFx2_ASAP7_75t_L, clock pins included, and outputs with 5 fF.
+tree must therefore be balanced against the insertion delay below (r13, make clock-check on the final database,
+mean over the registers, earliest and latest in parentheses). Inputs are timed as driven by a BUFx2_ASAP7_75t_L, clock pins included, and outputs with 5 fF.
 
 .. list-table::
    :header-rows: 1
@@ -140,13 +140,13 @@ registers, earliest and latest in parentheses). Inputs are timed as driven by a 
      - TT (ps)
      - FF (ps)
    * - core_clk
-     - 433.9 (404.1 to 524.2)
-     - 335.6 (313.4 to 420.4)
-     - 278.6 (259.1 to 360.0)
+     - 432.9 (404.0 to 486.8)
+     - 334.5 (313.4 to 371.2)
+     - 277.5 (259.1 to 310.5)
    * - axi_clk
-     - 420.1 (416.9 to 425.9)
-     - 310.8 (307.9 to 316.0)
-     - 245.5 (242.6 to 250.7)
+     - 420.0 (416.7 to 426.0)
+     - 310.7 (307.6 to 316.0)
+     - 245.3 (242.2 to 250.6)
 
 Resets
 ------
@@ -189,7 +189,7 @@ test enable on scan_en and run the gated clocks while you shift. The constraints
    :header-rows: 1
 
    * - Chains
-     - Flip-flops per chain (r06)
+     - Flip-flops per chain (r06 and r13)
      - Clock
      - At scan_out
    * - 0 to 2 and 4 to 10
@@ -289,20 +289,19 @@ pins on their edges and layers, obstructions on every layer, VDD and VSS on M9),
 SS, TT and FF, the final netlist with and without its physical-only cells, a SPEF for each corner (the kit has one
 set of RC rules, so the three are the same extraction) and the SDC of each mode. Each model is written in a session
 of its own corner, from the functional constraints without their driving cells. The LEF and the Liberty models of
-r12 are committed under views/, and make views-update renews them after make views-check has passed.
+r13 are committed under views/, and make views-update renews them after make views-check has passed.
 
 make views-check reads each model back into OpenSTA against the functional constraints and compares its port timing
-with flat timing of the block at the same corner. On r12, as on r09 and r08, every port group agrees within 5 ps
-without derates. Two limits of the models matter at the chip level. The derate figures were measured on r08 and not
-again on r09 or r12; the earliest-output figures are r08's, and on r12 the largest is 31.8 ps at SS:
+with flat timing of the block at the same corner. On r13, as on r12, r09 and r08, every port group agrees within
+5 ps without derates. Two limits of the models matter at the chip level (figures from make views-check on r13):
 
 - The setup and hold arcs carry no on-chip variation of the block's own clock tree and input paths. With the 5%
-  derates of the functional constraints, the models allow input arrivals up to 43 ps later (setup) and 42 ps earlier
-  (hold) than flat timing at SS on r08, 32 and 31 ps at TT and 26 and 25 ps at FF. Add that margin to the paths into
-  the block, or time the block flat.
-- Only the latest clock-to-output change is kept, so the earliest output change comes out up to 31 ps later than
-  flat timing at SS, 23 ps at TT and 18 ps at FF. Hold at the chip level on paths from the block's outputs is optimistic by that
-  much.
+  derates of the functional constraints, the models allow input arrivals up to 40 ps later (setup) and 39 ps earlier
+  (hold) than flat timing at SS, 29 and 28 ps at TT and 23 ps each at FF. Add that margin to the paths into the
+  block, or time the block flat.
+- Only the latest clock-to-output change is kept, so the earliest output change comes out up to 32 ps later than
+  flat timing at SS, 22 ps at TT and 16 ps at FF (without derates). Hold at the chip level on paths from the block's
+  outputs is optimistic by that much.
 
 build/views/check/comparison.rst holds the full table of each corner.
 
