@@ -113,7 +113,7 @@ release = true
 # The bus-plan check holds the table to the routed database, so both faults need it
 [[fault]]
 name = "bus_plan_wrong_layer"
-patch = "tests/faults/bus_plan_wrong_layer.patch"
+build = "python3 tests/faults/bus_plan_wrong_layer.py doc/bus_plan.rst"
 command = "make bus-plan-check"
 says = "FAIL layers Feedthrough"
 needs = ["build/flow/final.odb", "build/flow/final.spef"]
