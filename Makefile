@@ -4,7 +4,8 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/tiber_kem.toml
 THREADS ?= 4
-# Extra arguments of the full sign-off run, for example SIGNOFF_ARGS="--release --record"
+# Extra arguments of the full sign-off run, for example SIGNOFF_ARGS="--record". The command refuses --release
+# with --record, since a release compares its figures with the committed record: run it on its own.
 SIGNOFF_ARGS ?=
 export TMPDIR := /tmp
 
