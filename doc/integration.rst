@@ -5,8 +5,8 @@ tiber-kem is delivered as one flat hard block of 325.62 x 233.01 um in ASAP7, wi
 edges and its supply pins on M9. It runs on core_clk at 888.9 ps (1.125 GHz) and on axi_clk at half that rate. Each
 data port meets a register next to its pins. The feedthrough of the key-store DMA crosses the block from west to
 east in two register stages. The neighbours on those two edges abut the block and must match its pin order. Figures
-in these notes come from run r09 or r08 where they say so and from run r06 otherwise (pins, scan chains and power,
-which neither changed). The block is not signed off and has not been released (see Open points).
+in these notes come from run r13, the run of release 1.0, where they name no other run; the pins, scan chains and
+power grid have not changed since r06, and the figures that name r06 were read again on r13 where they say so.
 
 Pins
 ----
@@ -313,39 +313,21 @@ view only. It serves the SS, TT and FF analyses with a 10% derate on the macros 
 path into or out of a macro is an estimate at each corner (a read costs 218 ps in the typical view and 240 ps with
 the derate). No port path touches a macro, and the port budgets do not rest on this model. The power of the macros
 is the specification's estimate on the abstract models, 3 mW for each 256x128 and 1.5 mW for the 256x64. The power
-of r06 (155.4 mW at TT on the workload of the testbench) and the static drop computed at that power are therefore
-estimates too.
+of r13 (155.2 mW at TT on the workload of the testbench, 109.5 mW of it the macros, in the sign-off run) and the
+static drop computed at that power (2.00% on VDD, 1.76% on VSS) are therefore estimates too.
 
 Open points
 -----------
 
-The block is not signed off. The sign-off command last judged the whole design on run r09, built by make signoff
-from a clean checkout (commit e3ae468), and judged slack, clocks, electrical, drc, lvs and routing on run r12, whose
-routed database came from r09's build through the incremental repair and the last fix stage. On r12 those checks
-pass: setup +4.2 ps at SS, hold +10.5 ps at FF, every port register within its window, clock-pin slew at most
-46.3 ps at TT and no slew or capacitance miss. The misses below stand among the pending items of the sign-off
-configuration. They come from make clock-check on r12.
+Release 1.0 (commit b6f6789) is signed off by run r13: the sign-off command's release run passed in the func and
+shift modes, after a make signoff from an empty build folder whose own checks all passed, and signoff/pending is
+empty. The points below are not closed by that sign-off:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 24 16 60
-
-   * - Item
-     - Limit
-     - r12
-   * - core_clk skew
-     - 88.9 ps
-     - 119.7 ps at SS, 106.6 ps at TT and 100.8 ps at FF
-   * - SRAM clock-buffer input slew at TT
-     - 60 ps
-     - 62.3 ps at sram_clock_buffer_3_2/A, 1 of 86 inputs
-
-A make signoff from a clean checkout has not been run on the flow that built r12, so the insertion delays above and
-the figures of the other checks are still those of r09 unless they name r12. The views are r12's. A clean run of the
-current flow (r13) has not finished: its repair stage, which splits the clock tree's slowest upper nets, reports a
-core_clk skew of 81.1 ps at SS, 56.4 ps at TT and 51.6 ps at FF on its own extraction, a flow figure that the own
-clock check has not yet confirmed on a final database. The clock insertion at the block's registers moves with it
-(mean 432.8 ps at SS in that report, against 433.7 ps on r12), so the views will change with r13.
-
-Abutment with the west and east neighbours has not been checked against their layouts, which are not part of this
-repository.
+- The timing of paths into and out of the SRAM macros, the power and the static IR drop rest on the typical-only
+  abstract SRAM model (Figures that rest on the SRAM model).
+- The Liberty models carry no on-chip variation of the block's own paths and keep only the latest clock-to-output
+  change (Views).
+- Abutment with the west and east neighbours has not been checked against their layouts, which are not part of
+  this repository.
+- The kit has no LVS deck and no antenna rules: the sign-off command traced the GDS's metal and vias to the cells'
+  pins without extracting devices, and judged no antenna rule.

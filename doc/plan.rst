@@ -413,7 +413,9 @@ more of them lie on average over 20 um away. The tree's dummy loads stay on the 
 left alone, since a change there moves every register below them. The new nets are timed without wires in the round (a
 probe session on r12's final database, not part of the flow, timed the skew at 82.7 ps at SS once the five nets were
 split, with setup at -37.0 ps and hold at -23.8 ps at FF before any repair), so the round's repair works from early
-arrivals below them, and the fix stage after it times them on their extracted wires.
+arrivals below them, and the fix stage after it times them on their extracted wires. In run r13 the round split six
+nets with seven repeaters, and make clock-check measured 82.8, 57.9 and 51.4 ps of core_clk skew at SS, TT and FF on
+the final database, and 43.0 ps at the worst SRAM clock-buffer input at TT.
 
 The cells that a round adds are timed without wires, and their routing costs slack: in run r10 the round timed
 +9.0 ps of setup and +8.1 ps of hold before it routed its changes, and -0.4 and -1.3 ps after. Three pins were also

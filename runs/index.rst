@@ -126,11 +126,11 @@ routing and detailed routing. Area is the standard-cell area from the placement 
      - 0
      - 15,509
    * - r13
-     - make signoff from an empty build (commits 582db2e, 77bd755 and 0ffe06b in one clone, runs/r13.rst): the repair stage splits the tree's six slowest upper nets and routes with flow/droute.sh
-     - Repair stage, timed on its own extraction (core_clk skew 81.1 / 56.4 / 51.6 ps at SS / TT / FF); fix stage not finished
-     - -13.7
-     - -13.7
-     - +4.8 (FF)
+     - make signoff from an empty build (commits 582db2e to e525e91 in one clone, runs/r13.rst): the repair stage splits the tree's six slowest upper nets and routes with flow/droute.sh
+     - GDS, views, own checks (8 of 8 pass; core_clk skew 82.8 / 57.9 / 51.4 ps at SS / TT / FF) and sign-off runs; figures from the fix stage's own extraction
+     - +12.5
+     - 0
+     - +10.2 (FF)
      - 
      - 0
-     - 15,504
+     - 15,524

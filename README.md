@@ -7,9 +7,9 @@ Chien search), hands m' to the hash engine, takes back the supports r1, r2 and e
 bit. Control is an AXI4-Lite register file at half the core clock. The block also carries the key-store DMA's
 265-bit feedthrough in two register stages.
 
-![Routed layout, run r12](runs/layout.png)
+![Routed layout, run r13](runs/layout.png)
 
-The routed layout of run r12, drawn by `make layout-picture` from its final database, with the 18 SRAM macros named
+The routed layout of run r13, drawn by `make layout-picture` from its final database, with the 18 SRAM macros named
 by bank, the standard cells coloured by the unit they belong to and the pins coloured by interface. The red, blue
 and green lines are the routed wires of every eighth bit of the feedthrough and of the bank-to-lane read buses. A
 cell without a hierarchical name takes its unit from its connected neighbours, so unit borders are approximate. The
@@ -17,71 +17,73 @@ placement picture of run r04 is runs/placement.png.
 
 ## Status
 
-The design is not signed off, and no release has been made. The latest layout is run r12 (runs/r12.rst): run r09's
-clean build carried by make through the incremental repair stage (run r10) and the last fix stage of commit 4f4ef04,
-then the final stage. A sign-off run limited to slack, clocks, electrical, drc, lvs and routing (`--only`, without
-`--record`) judged it in both modes. Every item of those six checks passes: setup at SS +4.2 ps, hold +10.5 ps at
-FF, +11.8 at TT and +13.9 at SS, every port register within its 44.4 ps window (39.3 ps at SS), clock-pin slew at
-most 46.3 ps at TT, no pin over a slew or capacitance limit (worst slew 299.9 ps at SS), and no router or DRC
-violation. That run's verdict was SIGNOFF FAIL only because its pending rows for setup, hold, slew and clock-pin slew
-no longer matched a failure; they were removed after it. The one pending row left is the own clock check: core_clk
-skew 119.7 ps at SS, 100.8 at FF and 106.6 at TT against 88.9 ps, and one SRAM clock-buffer input at 62.3 ps at TT
-(make clock-check on r12). The other checks (IR drop, bench, coverage, mutants, gate-level simulation, equivalence,
-crossings, structure, placement, power, the constraint checks, [[rebuilt]] and the faults) were last judged on run
-r09, and no `make signoff` from a clean checkout has been run on the current flow. The committed views (views/) were
-renewed from r12 after make views-check passed on it, and the bus table passes make bus-plan-check on r12 (58 of 58).
-The RTL is frozen at commit 16bb9c0, and the outline with it (doc/plan.rst, RTL freeze).
+**Release 1.0 is commit b6f6789, signed off by run r13.** On that commit, `signoff run signoff/tiber_kem.toml
+--release` gave SIGNOFF PASS in the func and shift modes (31 checks passed, among them the 9 faults of the own checks and
+the record, 18 of 18 figures within 2%; not applicable: frozen, antenna and levels; 00:45 on 28 December 2026). It ran after the `make signoff` of
+run r13 from an empty build folder and an empty HOME, and after that run's `--record` sign-off run (SIGNOFF PASS,
+30 passed; not applicable: frozen, antenna, levels and record), whose figures runs/signoff.csv holds and the release
+compared within 2%. Every own check passes on r13's final database (8 of 8), signoff/pending is empty, and the
+committed views, the bus table, the integration notes and the table below all come from r13. runs/r13.rst records
+the run, stage by stage. The RTL is frozen at commit 16bb9c0, and the outline with it (doc/plan.rst, RTL freeze).
 
-A second clean run, r13, was started as the closing run of this flow and has not finished (one clone, commits
-582db2e, 77bd755 and 0ffe06b; runs/r13.rst says which stages each ran). It reproduced r09's build byte for byte up
-to the post-route repair. Its repair stage now also splits the clock tree's slowest upper nets, whose routed wires
-had made the 271 latest registers late (commit 77bd755), and routes its changes with flow/droute.sh (commit 0ffe06b,
-after its own detailed route stopped with DRT-1231). On that stage's own extraction the core_clk skew is 81.1 ps at
-SS, 56.4 at TT and 51.6 at FF, within the plan's 88.9 ps, with every port register in its window, setup -13.7 ps at
-SS on one endpoint and hold +4.8 ps at FF. The fix stage after it (setup +12.4 ps and hold +12.0 ps before routing)
-was stopped during its detailed route, and runs again when the make continues. These are flow figures: the own clock
-check, the final stage and the sign-off run have not been run on r13, so the clock check's pending row stands.
+r13 ran in one clone. It started on commit 582db2e, and its checkout was moved forward at points where make showed
+every finished stage fresh: to 77bd755 and 0ffe06b (the repair stage's scripts, before that stage ran), 752b175
+(documents), e525e91 (r13's views, bus table, layout picture, an empty signoff/pending and the bus-plan layer fault
+as a build script) and b6f6789 (the record). Each flow stage is stamped with the hashes of its inputs, so every
+stage's output is that of the release commit's scripts. The sign-off command refuses `--release` together with
+`--record`, so the record and the release were two runs of their own after the make's own checks. Up to the
+post-route repair, r13 reproduced r09's build byte for byte; its repair stage split the six slowest upper nets of
+the clock tree, which took the core_clk skew from 120 ps to 83 ps at SS.
 
-Run r09 (commit e3ae468, runs/r09.rst) was the first `make signoff` from a clean checkout: one make command, started
-with an empty build folder and an empty HOME, built it from synthesis to GDS and the hand-off views, ran the own checks
-and the full sign-off run in both modes (`--record`). It missed setup at SS (-49.9 ps), hold (-19.6 ps at FF),
-clock-pin slew (127.7 ps at TT on 3 pins), one slew pin at SS (334.4 ps) and the own clock check; IR drop (2.00%),
-drc, lvs, grid, bench, coverage, mutants, gate-level simulation, equivalence, crossings, structure, placement, power,
-the constraint checks and the faults run (4 of 4) passed. Run r10 (runs/r10.rst) added the incremental repair stage
-(`make repair`), which reached -0.4 ps of setup and -1.3 ps of hold on its own extraction. Run r11 (runs/r11.rst)
-was a first version of the fix stage (`make fix`) whose pin swaps cost 19.5 ps of setup and whose second detailed
-route in a stopped session kept 234 violations; the committed stage mends setup by sizing alone and routes in
-sessions of its own, and gave r12.
+What is not closed by the sign-off, and what it rests on:
 
-Figures come from commit 16bb9c0 for the RTL, from run r12 (commit 4f4ef04's fix stage on r09's carried build,
-runs/r12.rst) where a row names it, and from run r09 (commit e3ae468, runs/r09.rst) otherwise. runs/signoff.csv
-holds the figures that r09's full sign-off run recorded; the r12 run did not record. runs/worst_paths.txt holds the
-worst paths of r09.
+- The SRAM macros are the platform's abstract fakeram models, with a typical timing view only. Paths into and out
+  of a macro, the power (155.2 mW at TT on the bench's workload, 109.5 mW of it the macros' locked estimates) and
+  the static IR drop computed from it are estimates (doc/integration.rst).
+- The kit has no LVS deck: the sign-off command's lvs traced the GDS's metal and vias to the cells' pins and
+  extracted no device. The kit has no antenna rules, so antenna was not judged.
+- The Liberty models carry no on-chip variation of the block's own paths and keep only the latest clock-to-output
+  change; doc/integration.rst gives the margins to add at the chip level.
+- Abutment with the west and east neighbours has not been checked against their layouts.
+- The mutants check passes (30 of 30 of the whole draw caught, 19 of 20 of the control draw) with one control
+  mutant (103, kem_ctrl.sv line 195) that survives and that the command did not prove equivalent. It is
+  equivalent by the reasoning in runs/r13.rst (it changes command_start only in the idle state, where nothing reads
+  it); no test can catch it, and none was added.
+- The setup margin is small: +12.5 ps at SS (1.4% of the period), in product B lane 1, and +10.2 ps of hold at FF.
 
-| Target | Specification | Measured | Source |
+Earlier runs (runs/index.rst): r09 (commit e3ae468) was the first `make signoff` from a clean checkout and missed
+setup, hold, clock-pin slew, one slew pin and the own clock check; r10 to r12 added and tuned the incremental repair
+and fix stages on r09's build, which closed setup, hold and slew but left the core_clk skew at 120 ps at SS; r13
+found the skew's cause in four routed upper tree nets and closed it.
+
+Figures come from commit 16bb9c0 for the RTL and from run r13 otherwise: its sign-off run with `--record`
+(runs/signoff.csv; runs/worst_paths.txt holds its worst paths) and the own checks of its make signoff.
+
+| Target | Specification | Measured (r13) | Source |
 |---|---|---|---|
 | Decapsulation cycles at 4 lanes | at most 8,000 | 6,529 in the bench (CYCLES register 6,242) | sign-off run, bench |
 | Decapsulations per second | about 140,000 | 172,300 | from the bench figure at 888.9 ps |
-| Lane-bank read address to accumulator write | at most 7 cycles | 7, on the RTL and on the final netlist | bench; make netlist-bench on r09 |
-| Feedthrough, edge to edge | exactly 2 cycles | 2, on the RTL and on the final netlist | bench; make netlist-bench on r09 |
-| Bench, coverage, mutants, gate-level simulation | pass, 90% of lines and branches | pass (1 equivalent survivor; 20 of 20 netlist runs) | sign-off run on r09 |
-| Equivalence, RTL match, crossings, structure | pass | pass | sign-off run on r09 |
-| Cells | about 98,000 (ceiling 200,000) | 98,138 at synthesis, 106,331 routed (r09: 105,904) | r12 final stage |
-| Outline | 1.4:1, long side east-west, at most 75,873 um2 | 325.62 x 233.01 um (75,873 um2, 1.397:1) | r09 |
-| Utilization | 50% start | 50.0% at placement, 53.7% routed | r09, r12 |
-| Setup and hold at SS, TT and FF, routed | met in both modes | met: setup +4.2 ps at SS; hold +13.9 ps at SS, +11.8 at TT, +10.5 at FF, in func and shift (r09: setup -49.9, hold -19.6 at FF) | sign-off run on r12 (slack only) |
-| Port registers near the mean clock arrival | within 44.4 ps, every corner | met at SS, TT and FF (worst 39.3 ps at SS; r09: met, 39.4 ps in the flow report) | sign-off run on r12 (clocks) |
-| Clock-pin slew at TT | at most 60 ps | met: 46.3 ps (r09: 127.7 ps at u_ctrl.count_high[10], 3 pins over) | sign-off run on r12 (clocks) |
-| Slew and capacitance | Liberty and SDC limits | met: worst slew 299.9 ps at SS against 320; capacitance passes (r09: 1 pin at 334.4 ps) | sign-off run on r12 (electrical) |
-| core_clk skew, every corner | at most 88.9 ps (twice the port window) | not met: 119.7 ps at SS, 100.8 at FF, 106.6 at TT (r09: 120.1, 100.9, 106.9); r13's repair stage report: 81.1, 51.6, 56.4 (flow figure, own check not run) | make clock-check on r12; r13 repair_after |
-| core_clk insertion at SS | at most 550 ps | 433.7 ps (r09: 433.9) | make clock-check on r12 |
-| SRAM clock-buffer input slew at TT | at most 60 ps | not met: 62.3 ps, 1 of 86 pins (r09: 71.9 ps) | make clock-check on r12 |
-| Static IR drop | within 3% | 2.00% on VDD (14.0 mV), 1.76% on VSS (r08: 1.86% and 1.73%) | sign-off run on r09 |
-| Routing, DRC, LVS | clean | 0 router violations; routing, drc and lvs pass (grid passed on r09) | sign-off run on r12 |
-| SLVT share | at most 35% | 0% (LVT only) | make vt-share-final on r09 |
-| Scan shift through every chain | 16 chains | 16 of 16 on the final netlist | make scan-shift-final on r09 |
-| Bus plan | doc/bus_plan.rst | 58 of 58 items (stations, layers, stage slacks renewed from r12) | make bus-plan-check on r12 |
-| Hand-off views | Liberty within 5 ps of flat timing | every port group within 5 ps at SS, TT and FF | make views-check on r12 |
+| Lane-bank read address to accumulator write | at most 7 cycles | 7, on the RTL and on the final netlist | bench; make netlist-bench |
+| Feedthrough, edge to edge | exactly 2 cycles | 2, on the RTL and on the final netlist | bench; make netlist-bench |
+| Bench, coverage, mutants, gate-level simulation | pass, 90% of lines and branches | pass: 99.4% of lines, 98.8% of branches; mutants 100% and 95% (one survivor, equivalent by reasoning); 20 of 20 netlist runs | sign-off run |
+| Equivalence, RTL match, crossings, structure | pass | pass | sign-off run |
+| Cells | about 98,000 (ceiling 200,000) | 98,138 at synthesis, 106,464 routed | sign-off run |
+| Outline | 1.4:1, long side east-west, at most 75,873 um2 | 325.62 x 233.01 um (75,873 um2, 1.397:1) | sign-off run (goals) |
+| Utilization | 50% start | 50.0% at placement, 53.8% routed | flow reports; sign-off run |
+| Setup and hold at SS, TT and FF, routed | met in both modes | met: setup +12.5 ps at SS; hold +14.4 ps at SS, +10.4 at TT, +10.2 at FF, in func and shift | sign-off run (slack) |
+| Port registers near the mean clock arrival | within 44.4 ps, every corner | met: worst 39.8 ps at SS, 34.8 at TT, 32.5 at FF | sign-off run (clocks) |
+| Clock-pin slew at TT | at most 60 ps | 46.4 ps | sign-off run (clocks) |
+| Slew and capacitance | Liberty and SDC limits | met: worst slew 298.7 ps at SS against 320; worst load 18.7 fF against 23.04 | sign-off run (electrical) |
+| core_clk skew, every corner | at most 88.9 ps (twice the port window) | 82.8 ps at SS, 57.9 at TT, 51.4 at FF | make clock-check |
+| core_clk insertion at SS | at most 550 ps | 432.9 ps (mean over the registers) | make clock-check |
+| SRAM clock-buffer input slew at TT | at most 60 ps | 43.0 ps, 0 of 86 pins over | make clock-check |
+| Static IR drop | within 3% | 2.00% on VDD (14.0 mV), 1.76% on VSS | sign-off run (ir) |
+| Routing, DRC, LVS | clean | 0 router violations, 0 shorts; routing, drc, lvs and grid pass | sign-off run |
+| SLVT share | at most 35% | 0% (LVT only) | make vt-share-final |
+| Scan shift through every chain | 16 chains | 16 of 16 on the final netlist | make scan-shift-final |
+| Bus plan | doc/bus_plan.rst | 58 of 58 items (stations, layers and stage slacks of r13) | make bus-plan-check |
+| Hand-off views | Liberty within 5 ps of flat timing | every port group within 5 ps at SS, TT and FF; committed views equal the built ones | make views-check; sign-off run (rebuilt) |
+| Faults of the own checks | each check fails on its fault | 9 of 9 faults caught (the 5 that need the routed database only at the release) | sign-off runs (faults) |
 
 ## Documents
 
@@ -103,8 +105,8 @@ the sign-off command, the flow through placement and scan stitching, the constra
 command's early checks on the placed database, the floorplan and scan check, the four-state reset simulation, the
 scan shift simulation and the SLVT count. The checks run side by side where their inputs allow: the function checks
 beside the flow, and the checks of the placed design beside scan stitching. Each check runs to its end even when
-another fails. CI took 19 minutes (18 min 46 s) on a clean clone of commit f4232cd with an empty HOME, on the build
-machine shared with other jobs. Single steps are `make model-check`, `make bench`, `make function`, `make synth`,
+another fails. CI took 14 min (842 s) on the build machine for commit 752b175, and 21 min on a clean clone of
+commit e525e91 with an empty HOME while the sign-off run of r13 used 12 of the machine's 15 cores. Single steps are `make model-check`, `make bench`, `make function`, `make synth`,
 `make floorplan`, `make pdn`, `make place`, `make scan`, `make constraints-check`, `make early`, `make
 floorplan-check`, `make four-state`, `make scan-shift` and `make vt-share`. The later stages are `make cts`, `make
 groute`, `make route`, `make eco` (extraction and repair on the routed database, then a new detailed route of
@@ -127,15 +129,17 @@ floorplan and routing layers, clock insertion, skew and SRAM clock slew at each 
 netlist for both fixed latencies, the Liberty models against flat timing and the bus plan), then
 `signoff run signoff/tiber_kem.toml` in both modes. A miss of an own check must stand in signoff/pending under the
 check's name, and the target fails otherwise. `make signoff THREADS=12 SIGNOFF_ARGS="--record"` is the closing
-run; SIGNOFF_ARGS passes further arguments to the sign-off command, such as --release. The flow took 3 h 46 min
-from synthesis in r09, on 4 threads up to scan stitching and 12 from the clock tree on; detailed routing then needs
-37 GB and the post-route repair's reroute 45 GB, near the machine's 48, so run nothing large beside it. The
-repair stage after it took 77 min on 8 threads in r10, 53 of them in detailed routing at up to 43 GB, and the fix
-stage 74 min in r12, 63 of them in its routing session. The
-sign-off run takes about one and a half hours. Each own check has a fault under [[fault]] in signoff/tiber_kem.toml,
+run, and SIGNOFF_ARGS passes further arguments to the sign-off command. A release is then `signoff run
+signoff/tiber_kem.toml -j 12 --release` on the commit that carries the record, since the command compares a
+release's figures with runs/signoff.csv and refuses --release together with --record. The flow took 3 h 46 min
+from synthesis to the post-route repair in r09 and r13, on 4 threads up to scan stitching and 12 from the clock
+tree on; detailed routing then needs 37 GB and the post-route repair's reroute 45 GB, near the machine's 48, so run
+nothing large beside it. In r13 the repair stage took 81 min on 8 threads (75 in detailed routing, whose first
+attempt stops on DRT-1231 and is run again), the fix stage 51 min (45 routing), the final stage 6 min and the views
+about 13 min. Each sign-off run of r13 took about 85 minutes. Each own check has a fault under [[fault]] in signoff/tiber_kem.toml,
 planted by the sign-off command in a copy of the project, and the faults that need the routed database run only at
 a release. `make worst-paths` copies the worst paths of the last full sign-off run into runs/worst_paths.txt, which
-holds r09's from `python3 flow/worst_paths.py build/signoff/tiber_kem r09`. `make bus-plan-table RUN=rNN` renews the bus
+holds those of r13's record run from `python3 flow/worst_paths.py build/signoff/tiber_kem r13`. `make bus-plan-table RUN=rNN` renews the bus
 table's stage slacks from the last bus-plan check's log. `make cases` regenerates the test cases from the reference
 model. Results go to build/.
 
