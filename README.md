@@ -18,9 +18,9 @@ placement picture of run r04 is runs/placement.png.
 ## Status
 
 **Release 1.0 is commit b6f6789, signed off by run r13.** On that commit, `signoff run signoff/tiber_kem.toml
---release` gave SIGNOFF PASS in the func and shift modes (31 checks passed, among them the 9 faults of the own checks and
-the record, 18 of 18 figures within 2%; not applicable: frozen, antenna and levels; 00:45 on 28 December 2026). It ran after the `make signoff` of
-run r13 from an empty build folder and an empty HOME, and after that run's `--record` sign-off run (SIGNOFF PASS,
+--release` gave SIGNOFF PASS in the func and shift modes (31 checks passed, among them the 9 faults of the own
+checks and the record, 18 of 18 figures within 2%; not applicable: frozen, antenna and levels; ended 00:45 on
+28 December 2026). It ran after the `make signoff` of run r13 from an empty build folder and an empty HOME, and after that run's `--record` sign-off run (SIGNOFF PASS,
 30 passed; not applicable: frozen, antenna, levels and record), whose figures runs/signoff.csv holds and the release
 compared within 2%. Every own check passes on r13's final database (8 of 8), signoff/pending is empty, and the
 committed views, the bus table, the integration notes and the table below all come from r13. runs/r13.rst records
@@ -53,8 +53,8 @@ What is not closed by the sign-off, and what it rests on:
 
 Earlier runs (runs/index.rst): r09 (commit e3ae468) was the first `make signoff` from a clean checkout and missed
 setup, hold, clock-pin slew, one slew pin and the own clock check; r10 to r12 added and tuned the incremental repair
-and fix stages on r09's build, which closed setup, hold and slew but left the core_clk skew at 120 ps at SS; r13
-found the skew's cause in four routed upper tree nets and closed it.
+and fix stages on r09's build, which closed setup, hold and slew but left the core_clk skew at 120 ps at SS. A
+probe on r12 traced the skew to four routed upper tree nets, and r13's repair stage splits such nets.
 
 Figures come from commit 16bb9c0 for the RTL and from run r13 otherwise: its sign-off run with `--record`
 (runs/signoff.csv; runs/worst_paths.txt holds its worst paths) and the own checks of its make signoff.
