@@ -39,6 +39,7 @@ include checks/checks.mk
 include checks/clock_check.mk
 include checks/netlist_bench.mk
 include checks/bus_plan.mk
+include eco/eco.mk
 
 # Own checks on the routed design, then the sign-off command in both modes. A miss of an own
 # check must stand in signoff/pending under its name.

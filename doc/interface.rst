@@ -92,6 +92,10 @@ of core_clk with its rising edges on every other rising edge of core_clk.
      - 
      - 
      - AXI4-Lite slave, 8-bit address, 32-bit data, no protection signals
+   * - axil_irq
+     - out
+     - 1
+     - Interrupt, active high, on axi_clk (release 1.1, see Interrupt)
    * - ft_in_data, ft_in_tag, ft_in_valid
      - in
      - 256, 8, 1
@@ -323,6 +327,10 @@ The register file is an AXI4-Lite slave on axi_clk with an 8-bit byte address an
      - PARAMS
      - R
      - 7:0 LANES, 31:16 n (17,669)
+   * - 0x14
+     - INT_ENABLE
+     - R/W
+     - 0 DONE, 1 ERROR (release 1.1, see Interrupt)
 
 Address bits 1:0 are ignored, and bits not listed read as 0. Reads of other offsets return 0 with OKAY. Writes to offsets other than CONTROL are
 ignored with OKAY, and so is a CONTROL write with wstrb[0] at 0, also while the core is in reset.
@@ -388,3 +396,57 @@ signals at 0. It never changes DONE, MATCH or ERROR. A CONTROL write that reache
 still take effect, without a response.
 
 The feedthrough has no reset.
+
+Interrupt (release 1.1)
+-----------------------
+
+Release 1.1 adds the output axil_irq and the register INT_ENABLE, so that the processor can wait for the engine
+without polling STATUS. Nothing else changes: the other ports, offsets and fields, the decapsulation cycles and the
+constant-time schedule are those of release 1.0.
+
+axil_irq is a level, active high, driven from a register on axi_clk. It is 1 while STATUS.DONE is 1 and
+INT_ENABLE.DONE is 1, or while any ERROR bit is 1 and INT_ENABLE.ERROR is 1. It belongs to the AXI4-Lite port and
+has the same output budget.
+
+INT_ENABLE (offset 0x14) is read and written like any register. A write takes wdata[1:0] when wstrb[0] is 1, gets
+OKAY, also while the core is in reset, and is ignored with OKAY when wstrb[0] is 0. Bits 31:2 read as 0. Writes to
+offsets other than CONTROL and INT_ENABLE are ignored with OKAY.
+
+axil_irq follows its sources with the latencies below, in axi_clk cycles. A source that stays 1 keeps axil_irq at 1
+whatever happens to the other one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Event
+     - Latency
+     - Counted from
+   * - DONE or an ERROR bit set, with its enable bit at 1
+     - 1 (rise)
+     - The axi_clk edge at or before the core_clk edge that sets the bit
+   * - CONTROL write that clears the last source (CLEAR_DONE, CLEAR_ERROR or START)
+     - 0 (fall)
+     - The axi_clk edge at which the write's bvalid rises
+   * - INT_ENABLE write
+     - 1 (rise or fall)
+     - The axi_clk edge at which the write's bvalid rises
+
+In other words, axil_irq rises at the first axi_clk edge after the core_clk edge that sets DONE or an ERROR bit.
+DONE is set at the core_clk edge after the match beat is taken. LOAD_FRAME and LOAD_RANGE are set at the second
+core_clk edge after the load beat that causes them is taken, when no other load beat was taken at the two edges
+before it.
+
+A clearing CONTROL write drops axil_irq at the same edge at which its response becomes valid, because the
+response comes after the clear is visible in STATUS. An event in the same core cycle as a clear wins, so a
+CLEAR_DONE decided in the cycle in which DONE rises leaves DONE and axil_irq at 1. An INT_ENABLE write takes effect
+at the edge at which its response becomes valid, and axil_irq follows one edge later. Setting an enable bit while
+its source is already 1 raises axil_irq one cycle after the write's response.
+
+A read of INT_ENABLE beside a write to it returns either the old or the new value, never another one, as for every
+register.
+
+A register-file reset alone clears INT_ENABLE and axil_irq from edge E + 2 of axi_rst_n, and axil_irq stays 0 after
+it until an enable bit is written again. DONE, MATCH and ERROR are kept. A core reset alone clears DONE, MATCH and
+ERROR from core_clk edge E + 2, and axil_irq falls at the first axi_clk edge after that. INT_ENABLE is kept, so
+axil_irq rises again on the next enabled event.

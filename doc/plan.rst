@@ -703,6 +703,20 @@ sign-off runs asked for no RTL change: their misses are in timing, the clock tre
 bench fault that gatesim found was in the bench. From here on an RTL change needs a reason from a report, a review
 or a failing test, and is listed in this section with that reason.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Release
+     - Change
+     - Reason
+   * - 1.1
+     - kem_csr and tiber_kem: output axil_irq, register INT_ENABLE at 0x14 (write decode, read multiplexer, two
+       enable flops and the interrupt flop). Made as the patch eco/rtl.patch, which make applies to a copy, so that
+       rtl/ keeps release 1.0's RTL and make rebuilds 1.0's database.
+     - The interrupt requirement of release 1.1: the processor waits for DONE or an error without polling STATUS
+       (Interface specification, section Interrupt).
+
 The outline is fixed with the RTL:
 
 .. list-table::
