@@ -125,3 +125,93 @@ most 140 reads and no bubble), single-port use of every bank in every phase, the
 channel track counts, the stage delays of the 7-cycle path, the feedthrough, the solver update and the transform
 stage, the cycle budget at 4 lanes, and IR drop with supply pins on M9. The band's horizontal tracks near the north
 row's centre close with little margin, so the running-sum XOR of the lanes is kept as the fallback.
+
+Release 1.1: interrupt and spare cells
+--------------------------------------
+
+The interrupt output, the INT_ENABLE register and the spare cells of release 1.1 are made as one functional ECO on
+release 1.0's routed database. The change was read against the requirements, the register map, the register file's
+RTL, the constraints, the sign-off configuration and the locked limits. Rows C-1 to C-6 are the faults that this
+reading found. Rows C-7 to C-12 are the cases that such a change breaks, each with the bench run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C-1
+     - Three new axi_clk flops in chain 3 make it 3 longer than the other chains, against the floorplan and scan
+       check's limit of one flop. Spare flops with tied SE and SI are scan cells outside any chain, so the check's
+       counts of scan flops and chain members fail.
+     - serious
+     - The ECO writes its own chain reports, and its checks hold it to its own chain lengths (chain 3 plus the new
+       flops) and leave the spare flops out by name, with the reason.
+     - make eco-floorplan-check and make eco-scan-shift on the ECO's final database.
+   * - C-2
+     - A pin placed between two AXI4-Lite pins gives a start pin a new neighbour, so the frozen check's pin order
+       fails.
+     - serious
+     - axil_irq is placed after the last pin of the south edge's order.
+     - Sign-off frozen check of the ECO (pin_order).
+   * - C-3
+     - 800 ps of output delay in shift is below the locked 3,000 ps of every port in shift, so the constraint check
+       fails.
+     - serious
+     - axil_irq has 800 ps in func only and 3,000 ps in shift, like the other AXI4-Lite outputs.
+     - Sign-off sdc check of the ECO in shift.
+   * - C-4
+     - Views of 1.1 committed over those of 1.0 break 1.0's rebuilt check, and one views folder serves one
+       database only.
+     - serious
+     - The 1.1 views are built into a folder of their own, committed under their own names and held by the ECO's
+       configuration only.
+     - Sign-off rebuilt check of both configurations.
+   * - C-5
+     - A clearing CONTROL write and an INT_ENABLE write drop axil_irq in different cycles, so one latency figure
+       cannot state both.
+     - minor
+     - The specification states three latencies (rise, clear and enable), and the bench checks each.
+     - ``+test=irq``: FIGURE lines irq_set_cycles, irq_clear_cycles and irq_enable_cycles, with goals in the ECO's
+       configuration.
+   * - C-6
+     - A spare or ECO flop with only a QN output, or a stored inverse, could drive axil_irq without a port buffer of
+       its own.
+     - minor
+     - axil_irq has its own buffer at the pin, like every other output.
+     - Sign-off electrical check of the ECO.
+   * - C-7
+     - INT_ENABLE.DONE is set while DONE is already 1. An interrupt that only looks at the rising edge of DONE never
+       fires.
+     - moderate
+     - axil_irq is a level of the enabled sources, so it rises one cycle after the write's response.
+     - ``+test=irq``
+   * - C-8
+     - DONE and an ERROR bit are set in the same core cycle, and software clears only one of them.
+     - moderate
+     - Each enabled source holds axil_irq on its own, so it stays 1 until the last one is cleared.
+     - ``+test=irq``
+   * - C-9
+     - CLEAR_DONE is decided in the core cycle in which DONE rises, and the new DONE is lost.
+     - moderate
+     - The event wins over the clear, as in release 1.0, so DONE and axil_irq stay 1.
+     - ``+test=irq``
+   * - C-10
+     - A register-file reset alone leaves axil_irq at 1 with INT_ENABLE at 0, or clears DONE.
+     - moderate
+     - The reset clears INT_ENABLE and the axil_irq register. DONE stays in the core.
+     - ``+test=irq``
+   * - C-11
+     - A core reset alone clears DONE and ERROR, but axil_irq is held from before the reset.
+     - moderate
+     - axil_irq is recomputed at every axi_clk edge, so it falls at the first edge after DONE and ERROR clear.
+       INT_ENABLE is kept.
+     - ``+test=irq``
+   * - C-12
+     - A read of 0x14 beside a write to it returns a mix of the old and new values.
+     - minor
+     - The read samples INT_ENABLE at one edge, so it returns the old or the new value.
+     - ``+test=irq``
