@@ -4,8 +4,9 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/tiber_kem.toml
 THREADS ?= 4
-# Extra arguments of the full sign-off run, for example SIGNOFF_ARGS="--record". The command refuses --release
-# with --record, since a release compares its figures with the committed record: run it on its own.
+# Extra arguments of both full sign-off runs, release 1.0's and the ECO's, for example SIGNOFF_ARGS="--record".
+# The command refuses --release with --record, since a release compares its figures with the committed record:
+# run it on its own.
 SIGNOFF_ARGS ?=
 export TMPDIR := /tmp
 
@@ -41,14 +42,23 @@ include checks/netlist_bench.mk
 include checks/bus_plan.mk
 include eco/eco.mk
 
-# Own checks on the routed design, then the sign-off command in both modes. A miss of an own
-# check must stand in signoff/pending under its name.
+# Release 1.0 and the ECO of release 1.1: own checks on each routed design, then the sign-off
+# command on each configuration in both modes. Every step runs to its end, and the target fails
+# when any of them failed. A miss of an own check must stand in signoff/pending under its name.
 ROUTED_CHECKS := four-state scan-shift-final vt-share-final floorplan-check-final clock-check netlist-bench views-check bus-plan-check
 .PHONY: signoff own-checks worst-paths scan-shift-final vt-share-final floorplan-check-final
-signoff: $(FLOW_OUT)/final.gds views
+signoff: $(FLOW_OUT)/final.gds views eco eco-views
+	@mkdir -p $(CHECKS_OUT) $(ECO_CHECKS_OUT)
 	-CHECKS_OUT=$(CHECKS_OUT) checks/own_checks.sh $(ROUTED_CHECKS); echo $$? > $(CHECKS_OUT)/own_checks.status
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
-	@test "$$(cat $(CHECKS_OUT)/own_checks.status)" = 0 || { echo "FAIL own checks: see $(CHECKS_OUT)/own_checks.txt"; exit 1; }
+	-CHECKS_OUT=$(ECO_CHECKS_OUT) checks/own_checks.sh $(ECO_ROUTED_CHECKS); echo $$? > $(ECO_CHECKS_OUT)/own_checks.status
+	-signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS); echo $$? > $(CHECKS_OUT)/signoff.status
+	-signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS); echo $$? > $(ECO_CHECKS_OUT)/signoff.status
+	@failed=0; \
+	test "$$(cat $(CHECKS_OUT)/own_checks.status)" = 0 || { echo "FAIL own checks of release 1.0: see $(CHECKS_OUT)/own_checks.txt"; failed=1; }; \
+	test "$$(cat $(ECO_CHECKS_OUT)/own_checks.status)" = 0 || { echo "FAIL own checks of release 1.1: see $(ECO_CHECKS_OUT)/own_checks.txt"; failed=1; }; \
+	test "$$(cat $(CHECKS_OUT)/signoff.status)" = 0 || { echo "FAIL signoff run $(SIGNOFF_CONFIG)"; failed=1; }; \
+	test "$$(cat $(ECO_CHECKS_OUT)/signoff.status)" = 0 || { echo "FAIL signoff run $(ECO_SIGNOFF_CONFIG)"; failed=1; }; \
+	exit $$failed
 
 # Copy the worst paths of the last full sign-off run into runs/
 worst-paths:

@@ -335,11 +335,15 @@ foreach name {VDD VSS} {
 result supply_layers [expr {![llength $supply_faults]}] \
   "VDD and VSS meshes on M8 and M9, block pins on M9: [expr {[llength $supply_faults] ? [join $supply_faults {; }] : {present}}]"
 
-# Scan flops in place of plain flops, enabled from scan_en
+# Scan flops in place of plain flops, enabled from scan_en. Spare flops, named by SCAN_SPARE_PATTERN,
+# are scan cells that belong to no chain, with SE and SI tied, so they are counted apart and held to
+# their ties instead.
+set spare_pattern [expr {[info exists ::env(SCAN_SPARE_PATTERN)] ? $::env(SCAN_SPARE_PATTERN) : ""}]
 set scan_port_net [[$block findBTerm scan_en] getNet]
 set plain {}
 set scan_flops 0
 set loose {}
+set spares {}
 proc from_scan_en {net} {
   global scan_port_net traced
   if {[info exists traced($net)]} {
@@ -362,7 +366,9 @@ proc from_scan_en {net} {
 }
 foreach inst $cells {
   set name [[$inst getMaster] getName]
-  if {[string match DFF* $name]} {
+  if {$spare_pattern ne "" && [string match {[DS]DF*} $name] && [string match $spare_pattern [$inst getName]]} {
+    lappend spares $inst
+  } elseif {[string match DFF* $name]} {
     lappend plain [$inst getName]
   } elseif {[string match SDF* $name]} {
     incr scan_flops
@@ -375,6 +381,31 @@ foreach inst $cells {
 }
 result scan_flops [expr {$scan_flops > 0 && ![llength $plain] && ![llength $loose]}] \
   "$scan_flops scan flops, [llength $plain] plain flops[examples $plain], [llength $loose] with SE not from scan_en or SI open[examples $loose]"
+
+# Spare flops with every input on a tie cell and every output open
+proc tied {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]}]
+}
+if {$spare_pattern ne ""} {
+  set untied {}
+  foreach inst $spares {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && ![tied $net]} {
+        lappend untied "[$inst getName]/[[$iterm getMTerm] getName]"
+      } elseif {[$iterm isOutputSignal] && $net ne "NULL" &&
+          [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend untied "[$inst getName]/[[$iterm getMTerm] getName] drives a load"
+      }
+    }
+  }
+  result spare_flops [expr {[llength $spares] > 0 && ![llength $untied]}] \
+    "[llength $spares] flops named $spare_pattern left out of the chains, [llength $untied] of their pins neither tied nor open[examples $untied]"
+}
 
 # Chains from scan_in[i] to scan_out[i], through flops, lockup latches and buffers
 proc chain_length {chain} {
@@ -404,18 +435,42 @@ proc chain_length {chain} {
 }
 set lengths {}
 set broken {}
+set found {}
 for {set chain 0} {$chain < 16} {incr chain} {
   set length [chain_length $chain]
   if {$length < 0} {
     lappend broken $chain
   } else {
     lappend lengths $length
+    dict set found $chain $length
   }
 }
 set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : 0}]
 set stitched [tcl::mathop::+ 0 {*}$lengths]
-result scan_chains [expr {![llength $broken] && $spread <= 1 && $stitched == $scan_flops}] \
-  "16 chains, [llength $broken] broken[examples $broken], $stitched of $scan_flops flops, lengths differ by $spread"
+
+# Chains that differ by one flop at most, or else of the lengths that SCAN_CHAIN_LENGTHS gives
+# chain by chain, for a change that adds flops to one chain
+set targets [expr {[info exists ::env(SCAN_CHAIN_LENGTHS)] ? $::env(SCAN_CHAIN_LENGTHS) : ""}]
+if {$targets eq ""} {
+  result scan_chains [expr {![llength $broken] && $spread <= 1 && $stitched == $scan_flops}] \
+    "16 chains, [llength $broken] broken[examples $broken], $stitched of $scan_flops flops, lengths differ by $spread"
+} else {
+  set wrong {}
+  if {[llength $targets] != 16} {
+    lappend wrong "SCAN_CHAIN_LENGTHS gives [llength $targets] lengths, not 16"
+  } else {
+    for {set chain 0} {$chain < 16} {incr chain} {
+      set target [lindex $targets $chain]
+      if {![string is integer -strict $target]} {
+        lappend wrong "chain $chain: no length in SCAN_CHAIN_LENGTHS"
+      } elseif {[dict exists $found $chain] && [dict get $found $chain] != $target} {
+        lappend wrong "chain $chain: [dict get $found $chain] flops, not $target"
+      }
+    }
+  }
+  result scan_chains [expr {![llength $broken] && ![llength $wrong] && $stitched == $scan_flops}] \
+    "16 chains, [llength $broken] broken[examples $broken], $stitched of $scan_flops flops, [llength $wrong] of another length than given[examples $wrong]"
+}
 
 puts "$passed passed, $failed failed"
 if {$failed} {

@@ -1,7 +1,12 @@
 # Hand-off views of tiber_kem, built from the final database
 
+# The database and SPEF are final.odb and final.spef in VIEWS_FROM. Another release sets these
+# variables on make's command line to write its own views into a folder of its own.
 VIEWS_FROM ?= $(FLOW_OUT)
-VIEWS_OUT := build/views
+VIEWS_OUT ?= build/views
+VIEWS_FUNC_SDC ?= $(FUNC_SDC)
+VIEWS_SDC_DIR ?= constraints
+VIEWS_SDC_SCRIPT ?= flow/views_sdc.tcl
 VIEWS_CHECK := $(VIEWS_OUT)/check
 VIEWS_TAGS := SS TT FF
 VIEWS_MODES := func shift
@@ -53,19 +58,19 @@ VIEWS_SLEWS := $(foreach tag,$(VIEWS_TAGS),$(VIEWS_OUT)/work/port_slews_$(tag).s
 .SECONDARY: $(VIEWS_SLEWS)
 
 $(VIEWS_OUT)/work/port_slews_%.sdc: $(VIEWS_FROM)/final.odb $(VIEWS_FROM)/final.spef flow/views_slews.tcl flow/kit.tcl \
-  $(FUNC_SDC)
+  $(VIEWS_FUNC_SDC)
 	@mkdir -p $(VIEWS_OUT)/work
-	VIEWS_CORNER=$(corner_$*) $(VIEWS_SESSION) -log $(VIEWS_OUT)/work/port_slews_$*.log flow/views_slews.tcl
+	FUNC_SDC=$(VIEWS_FUNC_SDC) VIEWS_CORNER=$(corner_$*) $(VIEWS_SESSION) -log $(VIEWS_OUT)/work/port_slews_$*.log flow/views_slews.tcl
 
 $(VIEWS_OUT)/tiber_kem_%.lib: $(VIEWS_FROM)/final.odb $(VIEWS_FROM)/final.spef $(VIEWS_OUT)/work/port_slews_%.sdc \
-  flow/views_model.tcl flow/kit.tcl $(FUNC_SDC)
+  flow/views_model.tcl flow/kit.tcl $(VIEWS_FUNC_SDC)
 	@mkdir -p $(VIEWS_OUT)
-	VIEWS_CORNER=$(corner_$*) $(VIEWS_SESSION) -log $(VIEWS_OUT)/model_$*.log flow/views_model.tcl
+	FUNC_SDC=$(VIEWS_FUNC_SDC) VIEWS_CORNER=$(corner_$*) $(VIEWS_SESSION) -log $(VIEWS_OUT)/model_$*.log flow/views_model.tcl
 
-$(VIEWS_OUT)/tiber_kem_%.sdc: $(VIEWS_FROM)/final.odb $(VIEWS_FROM)/final.spef constraints/%.sdc flow/views_sdc.tcl \
+$(VIEWS_OUT)/tiber_kem_%.sdc: $(VIEWS_FROM)/final.odb $(VIEWS_FROM)/final.spef $(VIEWS_SDC_DIR)/%.sdc $(VIEWS_SDC_SCRIPT) \
   flow/kit.tcl
 	@mkdir -p $(VIEWS_OUT)
-	VIEWS_MODE=$* $(VIEWS_SESSION) -log $(VIEWS_OUT)/sdc_$*.log flow/views_sdc.tcl
+	VIEWS_MODE=$* VIEWS_SDC=$(VIEWS_SDC_DIR)/$*.sdc $(VIEWS_SESSION) -log $(VIEWS_OUT)/sdc_$*.log $(VIEWS_SDC_SCRIPT)
 
 # Copy the abstract and the checked Liberty models into views/ for a commit
 views-update: $(VIEWS_OUT)/tiber_kem.lef views-check
@@ -77,9 +82,9 @@ views-update: $(VIEWS_OUT)/tiber_kem.lef views-check
 VIEWS_MODEL_DIR ?= $(VIEWS_OUT)
 
 $(VIEWS_CHECK)/flat_%.tsv: $(VIEWS_FROM)/final.odb $(VIEWS_FROM)/final.spef flow/views_flat.tcl flow/views_ports.tcl \
-  flow/kit.tcl $(FUNC_SDC)
+  flow/kit.tcl $(VIEWS_FUNC_SDC)
 	@mkdir -p $(VIEWS_CHECK)
-	VIEWS_CORNER=$(corner_$*) VIEWS_CHECK=$(VIEWS_CHECK) $(VIEWS_SESSION) -log $(VIEWS_CHECK)/flat_$*.log \
+	FUNC_SDC=$(VIEWS_FUNC_SDC) VIEWS_CORNER=$(corner_$*) VIEWS_CHECK=$(VIEWS_CHECK) $(VIEWS_SESSION) -log $(VIEWS_CHECK)/flat_$*.log \
 	  flow/views_flat.tcl
 
 views-check: $(VIEWS_LIBS) $(foreach tag,$(VIEWS_TAGS),$(VIEWS_CHECK)/flat_$(tag).tsv) flow/views_readback.tcl \
@@ -87,7 +92,7 @@ views-check: $(VIEWS_LIBS) $(foreach tag,$(VIEWS_TAGS),$(VIEWS_CHECK)/flat_$(tag
 	@mkdir -p $(VIEWS_CHECK)
 	@rm -f $(VIEWS_CHECK)/model_*.tsv
 	@for tag in $(VIEWS_TAGS); do \
-	  VIEWS_TAG=$$tag VIEWS_CHECK=$(VIEWS_CHECK) VIEWS_MODEL=$(VIEWS_MODEL_DIR)/tiber_kem_$$tag.lib \
+	  FUNC_SDC=$(VIEWS_FUNC_SDC) VIEWS_TAG=$$tag VIEWS_CHECK=$(VIEWS_CHECK) VIEWS_MODEL=$(VIEWS_MODEL_DIR)/tiber_kem_$$tag.lib \
 	    sta -no_init -no_splash -exit flow/views_readback.tcl > $(VIEWS_CHECK)/model_$$tag.log 2>&1 \
 	    || { echo "FAIL views-check $$tag: the model did not read back (see $(VIEWS_CHECK)/model_$$tag.log)"; exit 1; }; \
 	  grep "^views-check" $(VIEWS_CHECK)/model_$$tag.log; \
