@@ -305,6 +305,47 @@ with flat timing of the block at the same corner. On r13, as on r12, r09 and r08
 
 build/views/check/comparison.rst holds the full table of each corner.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the interrupt output axil_irq, the register INT_ENABLE at offset 0x14 and spare cells, as one
+functional ECO on release 1.0's routed database (run r14). Everything else in these notes holds for both releases.
+Placement, clock tree, outline and the pins of release 1.0 are unchanged, so a floorplan made for 1.0 takes 1.1 with
+one more pin. The views of release 1.1 are views/tiber_kem_1_1.lef and views/tiber_kem_1_1_SS.lib, _TT.lib and
+_FF.lib, built by make eco-views from the ECO's final database into build/eco/views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Item
+     - Release 1.1
+   * - Pin
+     - axil_irq, output, on the south edge on M5 with the shape of the other south pins, centre x 124.032 um, one
+       pitch (0.288 um) east of scan_out[15], which stays the last pin of 1.0's order
+   * - Driver
+     - A BUFx2_ASAP7_75t_L next to the pin, fed from the axil_irq register on axi_clk through an inverter
+   * - Budget
+     - 800 ps of the axi_clk period out and 0 ps minimum in func, 3,000 ps in shift, like the other AXI4-Lite
+       outputs. The Interface specification gives its latencies (section Interrupt)
+   * - Register
+     - INT_ENABLE, 0x14, bit 0 DONE and bit 1 ERROR, cleared by axi_rst_n
+   * - Scan
+     - Chain 3 takes the two INT_ENABLE flops and the axil_irq flop at its end, after its last 1.0 flop: 829 core_clk
+       flops, the lockup latch and 84 axi_clk flops. At 913 flops it now inverts. The other chains are those of 1.0.
+   * - Spare cells
+     - 57 clusters of ten cells on a 36 x 39 um grid, inputs tied low, outputs open. eco/spares.txt lists each one
+       with its place (Spare cells in the plan)
+
+axil_irq is a level on axi_clk. Take it into the interrupt controller on axi_clk or through your own synchronizer.
+It rises at the first axi_clk edge after the core cycle that sets DONE or an ERROR bit, and it needs no
+acknowledgement other than the CONTROL write that clears its source.
+
+The Liberty models of release 1.1 agree with flat timing of the ECO's database within 5 ps at SS, TT and FF
+(make eco-views-check). Their limits are those of release 1.0: with the derates, the models allow input arrivals
+up to 40 ps later (setup) and 39 ps earlier (hold) than flat timing at SS, and the earliest output change comes out
+up to 32 ps later than flat timing at SS (build/eco/views/check/comparison.rst).
+
 Figures that rest on the SRAM model
 -----------------------------------
 
@@ -331,3 +372,9 @@ empty. The points below are not closed by that sign-off:
   this repository.
 - The kit has no LVS deck and no antenna rules: the sign-off command traced the GDS's metal and vias to the cells'
   pins without extracting devices, and judged no antenna rule.
+
+Release 1.1 (commit d15f065) is signed off by run r14: the sign-off command's release run of the ECO's
+configuration passed in the func and shift modes, frozen included, and the ECO's own checks all passed on its final
+database. The points above hold for it too. Beyond them, its views were measured against flat timing of the ECO's
+database only (Release 1.1), and the spare cells have not yet served a metal-only change, so their reach (39.4 um of
+routed wire at most) is a measure of distance, not of a routed change.

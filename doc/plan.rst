@@ -485,11 +485,28 @@ registers. A pair is 2 x 16.72 + 15 = 48.4 um wide.
      - 265
    * - South
      - AXI4-Lite, clocks, resets, scan
-     - 135
+     - 135 (136 in release 1.1, with axil_irq after scan_out[15])
 
 The east edge is the densest, at 0.5 um of edge a pin. Signals use M1 to M7. The grid is a mesh on M8 and M9 joined
 to the rails and to each macro's M4 supply straps through M5 to M7, with the block's supply pins on M9 (see Power
 grid).
+
+Spare cells (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds spare cells for later metal-only changes, placed by its ECO on release 1.0's routed database. A
+fix after tape-out can then change only wires and vias, using gates that are already in the base layers. The spares
+stand in 57 clusters of ten cells: a NAND2, a NOR2, an inverter, a BUFx2 and a BUFx4, an AOI21, an OAI21, an XOR2,
+an SDFHx1 (the scan flop of the chains) and the TIELO cell that ties every input of the cluster, the flop's clock,
+scan enable and scan input included. Their outputs are open, and no spare is on the clock tree or in a scan chain.
+The 570 cells take 68.1 um2, 0.4% of the cell area.
+
+The clusters stand on a grid of 9 x 6 points, 36.1 um apart east-west and 38.7 um north-south, which puts every
+point of the cell area within 40 um (Manhattan distance, about the routed length of a metal-only connection) of a
+cluster. Of the 54 grid points, 17 fall on a macro and move to the nearest cell row, in the bank channels or at
+the row ends, and three clusters fill gaps that the grid leaves at the die edges. The farthest cell area is 39.4 um
+from a cluster. eco/spares.txt lists every spare with its cluster, cell, instance name and place, and is the input
+of a later metal-only ECO. It is written by the ECO's placement stage.
 
 Power grid
 ----------

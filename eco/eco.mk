@@ -209,3 +209,10 @@ eco-status:
 include eco/checks.mk
 
 include eco/function.mk
+
+# Layout picture of release 1.1 (runs/layout_1_1.png), drawn by flow/picture.py from the ECO's final
+# database; the ECO's cells and the spare clusters are marked
+.PHONY: eco-layout-picture
+eco-layout-picture: $(ECO_FLOW)/final.odb
+	$(MAKE) layout-picture PICTURE_DB=$(ECO_FLOW)/final.odb PICTURE_DUMP=$(ECO_FLOW)/reports/layout_dump.txt \
+	  PICTURE_OUT=runs/layout_1_1.png PICTURE_RUN="r14, release 1.1"

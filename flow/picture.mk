@@ -5,10 +5,11 @@
 PICTURE_DB ?= $(FLOW_OUT)/final.odb
 PICTURE_DUMP ?= $(FLOW_OUT)/reports/layout_dump.txt
 PICTURE_RUN ?=
+PICTURE_OUT ?= runs/layout.png
 
 .PHONY: layout-picture
 layout-picture: $(PICTURE_DUMP) flow/picture.py
-	klayout -zz -rd source=$(PICTURE_DUMP) -rd output=runs/layout.png -rd run=$(PICTURE_RUN) -r flow/picture.py
+	klayout -zz -rd source=$(PICTURE_DUMP) -rd output=$(PICTURE_OUT) -rd run="$(PICTURE_RUN)" -r flow/picture.py
 
 $(PICTURE_DUMP): $(PICTURE_DB) flow/layout_dump.tcl
 	@mkdir -p $(@D)

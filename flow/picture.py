@@ -30,6 +30,13 @@ buffers = [
      r"(place|wire|rebuffer|load_slew|max_length|clone|input|output|split|scan_\w*buffer_?)\d*(_\d+)?$"),
 ]
 
+# Mark the cells of a later change, each as a dot on top of the unit colours. A database without
+# such cells draws no mark and no legend row for them.
+marks = [
+    ("eco", "cells added by the release 1.1 ECO", 0xe0007a, r"(eco_(?!filler)|eco_output_|axil_irq\$|u_csr\.int_enable)"),
+    ("spare", "spare cell clusters", 0x00a0e0, r"spare_\d+_"),
+]
+
 # Draw one bit in every few of each bus
 buses = [
     ("feedthrough", "feedthrough wires", 0xd01010, 8),
@@ -121,7 +128,11 @@ print(f"picture: {named} cells named by unit, {spread} by their neighbours, {loo
 bin_size = 1.62
 area = defaultdict(Counter)
 clock_cells = []
-for index, (_, box, _) in enumerate(cells):
+marked = defaultdict(list)
+for index, (name, box, _) in enumerate(cells):
+    mark = next((key for key, _, _, pattern in marks if re.match(pattern, name)), None)
+    if mark is not None:
+        marked[mark].append(box.center())
     key = kind_of[index] or unit_of[index] or "repair"
     if key == "clock":
         clock_cells.append(box.center())
@@ -171,6 +182,13 @@ print(f"picture: {len(area)} bins of {bin_size} um")
 # Draw the clock tree cells as dots
 for centre in clock_cells:
     layer(palette["clock"], 2).insert(pya.DBox(centre.x - 0.25, centre.y - 0.25, centre.x + 0.25, centre.y + 0.25))
+
+# Draw the marked cells as larger dots
+for key, _, colour, _ in marks:
+    for centre in marked[key]:
+        layer(colour, 6).insert(pya.DBox(centre.x - 0.6, centre.y - 0.6, centre.x + 0.6, centre.y + 0.6))
+    if marked[key]:
+        print(f"picture: {len(marked[key])} cells marked as {key}")
 
 # Draw the macros and name each by its bank, h0 for u_bank_h in lane 0
 for name, box in macros:
@@ -254,7 +272,8 @@ columns = [
     [(label, colour, "box") for _, label, colour, _ in units],
     [(label, colour, "box") for _, label, colour, _ in buffers] +
     [("SRAM macro with its bank", 0xe8e8e8, "box")] +
-    [(f"{label}, one bit in {step}", colour, "line") for _, label, colour, step in buses],
+    [(f"{label}, one bit in {step}", colour, "line") for _, label, colour, step in buses] +
+    [(label, colour, "box") for key, label, colour, _ in marks if marked[key]],
     [(f"{name} pins, {' and '.join(edge for edge, group in spans if group == name)}", colour, "tick")
      for name, _, colour in interfaces if any(group == name for _, group in spans)],
 ]

@@ -134,3 +134,12 @@ routing and detailed routing. Area is the standard-cell area from the placement 
      - 
      - 0
      - 15,524
+   * - r14
+     - Release 1.1: functional ECO (axil_irq, INT_ENABLE, 57 spare clusters) on r13's final database by the scripts in eco/ (commits 254b0b8 to d15f065, runs/r14.rst); 167 nets rerouted
+     - ECO GDS, 1.1 views, ECO own checks (8 of 8 pass) and sign-off runs (record, release: SIGNOFF PASS); figures from the ECO's final timing
+     - +10.2
+     - 0
+     - +10.6 (FF)
+     - 
+     - 0
+     - 15,597

@@ -17,6 +17,29 @@ placement picture of run r04 is runs/placement.png.
 
 ## Status
 
+**Release 1.1 is commit d15f065, signed off by run r14**, an ECO on release 1.0's routed database that adds the
+interrupt output axil_irq, the register INT_ENABLE (offset 0x14) and 570 spare cells in 57 clusters for later
+metal-only changes. On that commit, `signoff run signoff/tiber_kem_eco.toml --release` gave SIGNOFF PASS in the func
+and shift modes (32 checks passed, among them frozen 6 of 6, the 3 faults of the ECO's own checks and the record, 21
+of 21 figures within 2%; not applicable: antenna and levels; ended 12:25 on 28 December 2026). Before it, the
+`--record` run on commit 7611c40 gave SIGNOFF PASS (30 passed; setup +10.2 ps at SS, hold +10.6 ps at FF), and
+d15f065 carries its figures. The ECO's configuration, signoff/tiber_kem_eco.toml, has the same locked limits, a
+frozen table against release 1.0's final database (placement, clock tree, outline, pins and pin order kept, except
+the new cells and pin and 12 start cells that the patch removed) and goals for the interrupt's three latencies.
+Every own check of the ECO passes on its final database (8 of 8). runs/r14.rst records the patch, the stages, the
+timing before and after and both sign-off runs; runs/layout_1_1.png shows the ECO's cells and the spare clusters.
+The RTL and test changes of release 1.1 are patches (eco/rtl.patch, eco/bench.patch, eco/checks.patch) that make
+applies to a copy in build/eco/src, so rtl/, tb/ and the flow scripts stay those of release 1.0.
+
+What release 1.1 leaves open, beyond release 1.0's list below: its steps ran one by one in r14, not as one `make
+signoff` of both releases; the ECO's function checks (the patched bench, coverage and mutants) run in its sign-off
+but not in `make ci`; the ECO's incremental global routing could not be used, so the changed nets were unrouted and
+routed again by a plain global route (runs/r14.rst); the worst setup path lost 2.3 ps to the ECO without passing
+through it, and the cause was not traced; eco/design.json still names release 1.0's constraints/func.sdc as the
+flow's SDC, which the sign-off notes.
+
+![Routed layout of release 1.1, run r14](runs/layout_1_1.png)
+
 **Release 1.0 is commit b6f6789, signed off by run r13.** On that commit, `signoff run signoff/tiber_kem.toml
 --release` gave SIGNOFF PASS in the func and shift modes (31 checks passed, among them the 9 faults of the own
 checks and the record, 18 of 18 figures within 2%; not applicable: frozen, antenna and levels; ended 00:45 on
@@ -85,6 +108,18 @@ Figures come from commit 16bb9c0 for the RTL and from run r13 otherwise: its sig
 | Hand-off views | Liberty within 5 ps of flat timing | every port group within 5 ps at SS, TT and FF; committed views equal the built ones | make views-check; sign-off run (rebuilt) |
 | Faults of the own checks | each check fails on its fault | 9 of 9 faults caught (the 5 that need the routed database only at the release) | sign-off runs (faults) |
 
+Release 1.1 (run r14) against release 1.0 (r13), from the ECO's record run on commit 7611c40 and its own checks:
+
+| Target | Specification | Measured (r14) | Source |
+|---|---|---|---|
+| Interrupt latencies in axi_clk cycles | 1 rise, 0 after a clearing CONTROL write, 1 after an INT_ENABLE write | 1, 0, 1 on the RTL and on the final netlist | sign-off run (goals); make eco-netlist-bench |
+| Frozen placement, clock tree, outline, pins, pin order | unchanged but the listed exceptions | 6 of 6; 0 start cells moved or resized, 12 removed (listed), 167 nets rerouted by the ECO | sign-off run (frozen); runs/r14.rst |
+| Setup and hold, routed, func and shift | met | setup +10.2 ps at SS (1.0: +12.5); hold +15.2 / +11.5 / +10.6 ps at SS / TT / FF | sign-off run (slack) |
+| core_clk skew, every corner | at most 88.9 ps | 81.2 ps at SS, 56.3 at TT, 51.8 at FF | make eco-clock-check |
+| Scan | 16 chains, chain 3 grown by the 3 new flops | 16 of 16 shift; chain 3 913 flops, spares in no chain | make eco-scan-shift; make eco-floorplan-check |
+| Spare cells | clusters on about 40 um | 57 clusters, every cell area within 39.4 um | runs/r14.rst |
+| Hand-off views of 1.1 | within 5 ps of flat timing | every port group within 5 ps at SS, TT and FF | make eco-views-check; sign-off run (rebuilt) |
+
 ## Documents
 
 - doc/plan.rst: the plan, with parameters, algorithms, units, memories, pipeline, cycle budget, floorplan and clocking
@@ -142,6 +177,13 @@ a release. `make worst-paths` copies the worst paths of the last full sign-off r
 holds those of r13's record run from `python3 flow/worst_paths.py build/signoff/tiber_kem r13`. `make bus-plan-table RUN=rNN` renews the bus
 table's stage slacks from the last bus-plan check's log. `make cases` regenerates the test cases from the reference
 model. Results go to build/.
+
+Release 1.1 is built by `make eco` on top of release 1.0's final database: `make eco-src` copies the sources and
+applies the patches in eco/, then `eco-synth`, `eco-patch` (the functional patch and the spare cells), `eco-place`,
+`eco-route` (only the changed nets), `eco-final` and `eco-gds` write build/eco/flow, stamped by their inputs'
+content as the flow's stages are (`make eco-status`). `make eco-views` builds the 1.1 views into build/eco/views,
+`make eco-own-checks` runs the ECO's own checks, and `make signoff` builds both releases and signs off both
+configurations. In r14 the ECO took about 75 minutes, 55 of them in detailed routing.
 
 Tools that the project needs, all installed on the build machine: the `signoff` command (the project's sign-off),
 Verilator 5, Icarus Verilog 13, Yosys with read_slang, OpenROAD, KLayout, Python 3.11 and GNU make. The ASAP7
