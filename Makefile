@@ -78,7 +78,8 @@ floorplan-check-final: $(FLOW_OUT)/final.odb flow/check_floorplan.tcl
 
 # Everything CI runs on a landing. The function checks run beside the flow, and the checks of the
 # placed design beside scan stitching, each check to its end whatever the others give.
-CI_CHECKS := model-check four-state function place constraints-check early vt-share scan floorplan-check scan-shift
+CI_CHECKS := model-check four-state function place constraints-check early vt-share scan floorplan-check scan-shift \
+  eco-four-state eco-bench
 CI_JOBS := 6
 ci:
 	$(MAKE) --no-print-directory --keep-going --jobs=$(CI_JOBS) --output-sync=target $(CI_CHECKS)

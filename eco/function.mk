@@ -1,6 +1,11 @@
 # Release 1.1 function checks
 
-.PHONY: eco-four-state eco-netlist-bench
+.PHONY: eco-four-state eco-netlist-bench eco-bench
+
+# Run the patched bench (every run, the interrupt test among them) under the sign-off command with
+# the ECO's configuration; CI runs it, so that the patches in eco/ keep applying and passing
+eco-bench: eco-src
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/eco_bench -j $(THREADS)
 
 # Reset the patched RTL from an unknown state, axil_irq among the outputs
 eco-four-state: eco-src
