@@ -80,7 +80,9 @@ of its own through flow/droute.sh, without DRT-1231:
 
 Global routing had no overflow. The changed nets hold 2,519 um of wire. The longest are two existing nets that
 gained a load (u_csr.core_in_reset, 194 um, and _000016_, 170 um), and no new net is longer than 78 um. The patch
-cells sit in the register file's area at x 90 to 117 um near the south edge, beside the register file's flops
+cells sit in the register file's area at x 90 to 117 um near the south edge, beside the register file's flops,
+but for the port buffer at x 124 um by the pin and two gates that read u_csr.core_in_reset (eco_41 and eco_45, at x
+143 um, y 40 um, toward that net's other loads; a probe on r14's final database, not committed)
 (runs/layout_1_1.png, drawn by make eco-layout-picture).
 
 .. list-table::
@@ -156,8 +158,13 @@ both):
      - 10.6
 
 Paths through the patch have 264.1 ps of setup at SS and 19.0 ps of hold at FF after routing. The worst setup path
-at SS is still in product B (low_plain to word[113]) and does not pass the patch. It lost 2.3 ps, most likely to
-coupling from rerouted wires nearby; this was not traced further.
+at SS is still in product B (low_plain to word[113]) and does not pass the patch. A probe after the release
+(OpenSTA at SS on both final databases with their own SPEF, scripts not committed) traced its loss: the same path
+had 13.23 ps in release 1.0 and has 10.21 ps now, and 3.0 of the 3.2 ps of later arrival come from one net,
+_057043_ (driven by _120593_ at x 94 um, y 29 um, inside the patch area), which the ECO did not reroute. Its
+extracted capacitance rose from 12.31 to 13.06 fF, 1.18 fF of it coupling to the new net eco_net_42 (eco_42 to
+eco_41) routed beside it, which raised _120593_'s output slew from 80.7 to 84.3 ps. The endpoint of release 1.0's
+worst path (word[72], 12.46 ps) has 11.97 ps now.
 
 Own checks
 ----------

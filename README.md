@@ -32,10 +32,10 @@ The RTL and test changes of release 1.1 are patches (eco/rtl.patch, eco/bench.pa
 applies to a copy in build/eco/src, so rtl/, tb/ and the flow scripts stay those of release 1.0.
 
 What release 1.1 leaves open, beyond release 1.0's list below: its steps ran one by one in r14, not as one `make
-signoff` of both releases; the ECO's function checks (the patched bench, coverage and mutants) run in its sign-off
-but not in `make ci`; the ECO's incremental global routing could not be used, so the changed nets were unrouted and
-routed again by a plain global route (runs/r14.rst); the worst setup path lost 2.3 ps to the ECO without passing
-through it, and the cause was not traced; eco/design.json still names release 1.0's constraints/func.sdc as the
+signoff` of both releases; the ECO's coverage and mutants on the patched RTL run in its sign-off but not in `make ci`,
+which runs only its bench and four-state check; the ECO's incremental global routing could not be used, so the changed nets were unrouted and
+routed again by a plain global route (runs/r14.rst); the worst setup path lost 3.0 ps to the ECO without passing
+through it, by coupling of a new net to one of its nets (runs/r14.rst); eco/design.json still names release 1.0's constraints/func.sdc as the
 flow's SDC, which the sign-off notes.
 
 ![Routed layout of release 1.1, run r14](runs/layout_1_1.png)
@@ -138,9 +138,11 @@ The test command, which CI runs on every landing, is:
 It runs the reference model's checks, the bench, coverage (at least 90% of lines and of branches) and mutants under
 the sign-off command, the flow through placement and scan stitching, the constraint and macro check, the sign-off
 command's early checks on the placed database, the floorplan and scan check, the four-state reset simulation, the
-scan shift simulation and the SLVT count. The checks run side by side where their inputs allow: the function checks
+scan shift simulation and the SLVT count, and for release 1.1 the patched bench under the ECO's configuration
+(`make eco-bench`, the interrupt test among its runs) and the four-state check with axil_irq (`make
+eco-four-state`). The checks run side by side where their inputs allow: the function checks
 beside the flow, and the checks of the placed design beside scan stitching. Each check runs to its end even when
-another fails. CI took 14 min (842 s) on the build machine for commit 752b175, and 21 min on a clean clone of
+another fails. CI took 18 min on a clean clone of commit cea07d7 with an empty HOME (with the bench of release 1.1) while a `make signoff` ran beside it; it took 14 min (842 s) for commit 752b175, and 21 min on a clean clone of
 commit e525e91 with an empty HOME while the sign-off run of r13 used 12 of the machine's 15 cores. Single steps are `make model-check`, `make bench`, `make function`, `make synth`,
 `make floorplan`, `make pdn`, `make place`, `make scan`, `make constraints-check`, `make early`, `make
 floorplan-check`, `make four-state`, `make scan-shift` and `make vt-share`. The later stages are `make cts`, `make
