@@ -47,12 +47,18 @@ include eco/eco.mk
 # when any of them failed. A miss of an own check must stand in signoff/pending under its name.
 ROUTED_CHECKS := four-state scan-shift-final vt-share-final floorplan-check-final clock-check netlist-bench views-check bus-plan-check
 .PHONY: signoff own-checks worst-paths scan-shift-final vt-share-final floorplan-check-final
+# Run both releases' own checks, then both sign-off runs side by side, each on THREADS threads, and fail
+# if any of the four failed
 signoff: $(FLOW_OUT)/final.gds views eco eco-views
 	@mkdir -p $(CHECKS_OUT) $(ECO_CHECKS_OUT)
 	-CHECKS_OUT=$(CHECKS_OUT) checks/own_checks.sh $(ROUTED_CHECKS); echo $$? > $(CHECKS_OUT)/own_checks.status
 	-CHECKS_OUT=$(ECO_CHECKS_OUT) checks/own_checks.sh $(ECO_ROUTED_CHECKS); echo $$? > $(ECO_CHECKS_OUT)/own_checks.status
-	-signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS); echo $$? > $(CHECKS_OUT)/signoff.status
-	-signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS); echo $$? > $(ECO_CHECKS_OUT)/signoff.status
+	@rm -f $(CHECKS_OUT)/signoff.status $(ECO_CHECKS_OUT)/signoff.status
+	-( signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) > $(CHECKS_OUT)/signoff.log 2>&1; \
+	  echo $$? > $(CHECKS_OUT)/signoff.status ) & \
+	( signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) > $(ECO_CHECKS_OUT)/signoff.log 2>&1; \
+	  echo $$? > $(ECO_CHECKS_OUT)/signoff.status ) & \
+	wait; cat $(CHECKS_OUT)/signoff.log $(ECO_CHECKS_OUT)/signoff.log
 	@failed=0; \
 	test "$$(cat $(CHECKS_OUT)/own_checks.status)" = 0 || { echo "FAIL own checks of release 1.0: see $(CHECKS_OUT)/own_checks.txt"; failed=1; }; \
 	test "$$(cat $(ECO_CHECKS_OUT)/own_checks.status)" = 0 || { echo "FAIL own checks of release 1.1: see $(ECO_CHECKS_OUT)/own_checks.txt"; failed=1; }; \

@@ -311,8 +311,10 @@ Release 1.1
 Release 1.1 adds the interrupt output axil_irq, the register INT_ENABLE at offset 0x14 and spare cells, as one
 functional ECO on release 1.0's routed database (run r14). Everything else in these notes holds for both releases.
 Placement, clock tree, outline and the pins of release 1.0 are unchanged, so a floorplan made for 1.0 takes 1.1 with
-one more pin. The views of release 1.1 are views/tiber_kem_1_1.lef and views/tiber_kem_1_1_SS.lib, _TT.lib and
-_FF.lib, built by make eco-views from the ECO's final database into build/eco/views.
+one more pin. The views of release 1.1 are views/release_1_1/tiber_kem_1_1.lef and tiber_kem_1_1_SS.lib, _TT.lib
+and _FF.lib in the same folder, built by make eco-views from the ECO's final database into build/eco/views. They
+sit in a folder of their own because release 1.0's configuration holds every views/tiber_kem_*.lib to release 1.0's
+built models.
 
 .. list-table::
    :header-rows: 1

@@ -22,11 +22,13 @@ eco-views:
 eco-views-check:
 	$(MAKE) --no-print-directory views-check $(ECO_VIEWS_SETTINGS)
 
-# Copy the abstract and the checked models into views/ under names of their own, for a commit
+# Copy the abstract and the checked models into views/release_1_1 under names of their own, for a
+# commit. They stay out of views/ itself, whose tiber_kem_*.lib release 1.0's configuration holds to
+# its own built models
 eco-views-update:
 	$(MAKE) --no-print-directory eco-views
 	$(MAKE) --no-print-directory eco-views-check
-	install -m 644 $(ECO_VIEWS)/tiber_kem.lef views/tiber_kem_1_1.lef
+	install -m 644 $(ECO_VIEWS)/tiber_kem.lef views/release_1_1/tiber_kem_1_1.lef
 	for tag in $(VIEWS_TAGS); do \
-	  install -m 644 $(ECO_VIEWS)/tiber_kem_$$tag.lib views/tiber_kem_1_1_$$tag.lib || exit 1; \
+	  install -m 644 $(ECO_VIEWS)/tiber_kem_$$tag.lib views/release_1_1/tiber_kem_1_1_$$tag.lib || exit 1; \
 	done

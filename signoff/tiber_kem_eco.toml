@@ -25,19 +25,19 @@ sdc = ["eco/shift.sdc"]
 
 # hand-off views of release 1.1, rebuilt from the ECO's final database by make eco-views
 [[rebuilt]]
-committed = "views/tiber_kem_1_1.lef"
+committed = "views/release_1_1/tiber_kem_1_1.lef"
 built = "build/eco/views/tiber_kem.lef"
 
 [[rebuilt]]
-committed = "views/tiber_kem_1_1_SS.lib"
+committed = "views/release_1_1/tiber_kem_1_1_SS.lib"
 built = "build/eco/views/tiber_kem_SS.lib"
 
 [[rebuilt]]
-committed = "views/tiber_kem_1_1_TT.lib"
+committed = "views/release_1_1/tiber_kem_1_1_TT.lib"
 built = "build/eco/views/tiber_kem_TT.lib"
 
 [[rebuilt]]
-committed = "views/tiber_kem_1_1_FF.lib"
+committed = "views/release_1_1/tiber_kem_1_1_FF.lib"
 built = "build/eco/views/tiber_kem_FF.lib"
 
 # scan chains are stitched into the placed database, so only the layout has them
