@@ -167,9 +167,11 @@ reading found. Rows C-7 to C-12 are the cases that such a change breaks, each wi
      - Views of 1.1 committed over those of 1.0 break 1.0's rebuilt check, and one views folder serves one
        database only.
      - serious
-     - The 1.1 views are built into a folder of their own, committed under their own names and held by the ECO's
-       configuration only.
-     - Sign-off rebuilt check of both configurations.
+     - The 1.1 views are built into a folder of their own, committed under their own names in a folder of their
+       own (views/release_1_1) and held by the ECO's configuration only. Committed first beside release 1.0's views
+       as views/tiber_kem_1_1_*.lib, they matched release 1.0's pattern views/tiber_kem_*.lib, and release 1.0's
+       rebuilt check failed (run r15) until they were moved.
+     - Sign-off rebuilt check of both configurations (run r15, release runs of both on commit 056d6cf).
    * - C-5
      - A clearing CONTROL write and an INT_ENABLE write drop axil_irq in different cycles, so one latency figure
        cannot state both.

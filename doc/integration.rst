@@ -375,8 +375,8 @@ empty. The points below are not closed by that sign-off:
 - The kit has no LVS deck and no antenna rules: the sign-off command traced the GDS's metal and vias to the cells'
   pins without extracting devices, and judged no antenna rule.
 
-Release 1.1 (commit d15f065) is signed off by run r14: the sign-off command's release run of the ECO's
-configuration passed in the func and shift modes, frozen included, and the ECO's own checks all passed on its final
-database. The points above hold for it too. Beyond them, its views were measured against flat timing of the ECO's
+Release 1.1 (commit 056d6cf) is built by run r14 and signed off by run r15: in one make signoff, the sign-off
+command's release runs of the ECO's configuration and of release 1.0's passed in the func and shift modes, frozen
+included for the ECO, and both releases' own checks all passed on their final databases. The points above hold for it too. Beyond them, its views were measured against flat timing of the ECO's
 database only (Release 1.1), and the spare cells have not yet served a metal-only change, so their reach (39.4 um of
 routed wire at most) is a measure of distance, not of a routed change.

@@ -143,3 +143,12 @@ routing and detailed routing. Area is the standard-cell area from the placement 
      - 
      - 0
      - 15,597
+   * - r15
+     - make signoff of both releases in one clean clone on a copy of r14's build (commits bcac422 and 056d6cf, runs/r15.rst); the 1.1 views moved to views/release_1_1
+     - Own checks of both releases (8 of 8 each) and both sign-off runs with --release (SIGNOFF PASS each); figures equal to r13's and r14's
+     - +10.2
+     - 0
+     - +10.6 (FF)
+     - 
+     - 0
+     - 15,597

@@ -247,13 +247,15 @@ and the 1.1 views).
 
 The three faults of the ECO's own checks (a chain 3 flop taken out of its chain, a spare flop's scan enable moved
 onto scan_en, and an FF model with one output 8 ps too early, each against the check that should fail on it) were
-each caught, and the 21 recorded figures came out within 2% of the record. This run is release 1.1: commit d15f065,
-run r14.
+each caught, and the 21 recorded figures came out within 2% of the record. This run passed, but release 1.0's
+configuration failed rebuilt on the same commit (found in r15), so release 1.1 is commit 056d6cf, signed off by
+run r15 (runs/r15.rst).
 
 What was not run or not checked
 -------------------------------
 
 - Release 1.0 was not rebuilt and its own checks and sign-off were not rerun in this run; its database is r13's.
-- `make signoff` as a whole (both releases in one make) did not run in r14; its steps ran one by one as above.
+- `make signoff` as a whole (both releases in one make) did not run in r14; its steps ran one by one as above. r15
+  ran it (runs/r15.rst).
 - The ECO's function checks (bench, coverage, mutants on the patched RTL) are not part of `make ci`.
 - The incremental form of global routing (global_route -start_incremental) could not serve, as described above.

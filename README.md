@@ -17,11 +17,16 @@ placement picture of run r04 is runs/placement.png.
 
 ## Status
 
-**Release 1.1 is commit d15f065, signed off by run r14**, an ECO on release 1.0's routed database that adds the
-interrupt output axil_irq, the register INT_ENABLE (offset 0x14) and 570 spare cells in 57 clusters for later
-metal-only changes. On that commit, `signoff run signoff/tiber_kem_eco.toml --release` gave SIGNOFF PASS in the func
-and shift modes (32 checks passed, among them frozen 6 of 6, the 3 faults of the ECO's own checks and the record, 21
-of 21 figures within 2%; not applicable: antenna and levels; ended 12:25 on 28 December 2026). Before it, the
+**Release 1.1 is commit 056d6cf, built by run r14 and signed off by run r15**, an ECO on release 1.0's routed
+database that adds the interrupt output axil_irq, the register INT_ENABLE (offset 0x14) and 570 spare cells in 57
+clusters for later metal-only changes. On that commit, `make signoff THREADS=7 SIGNOFF_ARGS=--release` in a clean
+clone with an empty HOME (r15, on a copy of r14's build, every stage fresh) passed both releases' own checks (8 of 8
+each) and gave SIGNOFF PASS for both configurations in the func and shift modes: signoff/tiber_kem_eco.toml with 32
+checks passed (frozen 6 of 6, the 3 faults of the ECO's own checks, record 21 of 21 figures within 2%; not
+applicable: antenna and levels), and signoff/tiber_kem.toml with 31 (faults 9 of 9, record 18 of 18; not applicable:
+frozen, antenna and levels); ended 18:35 on 28 December 2026. The ECO's first release run, on commit d15f065 in r14,
+also passed, but r15's make found release 1.0's configuration failing rebuilt on that commit, because the 1.1 models
+then sat in views/ under its pattern; commit 056d6cf moved them to views/release_1_1 (runs/r15.rst). Before it, the
 `--record` run on commit 7611c40 gave SIGNOFF PASS (30 passed; setup +10.2 ps at SS, hold +10.6 ps at FF), and
 d15f065 carries its figures. The ECO's configuration, signoff/tiber_kem_eco.toml, has the same locked limits, a
 frozen table against release 1.0's final database (placement, clock tree, outline, pins and pin order kept, except
@@ -31,12 +36,14 @@ timing before and after and both sign-off runs; runs/layout_1_1.png shows the EC
 The RTL and test changes of release 1.1 are patches (eco/rtl.patch, eco/bench.patch, eco/checks.patch) that make
 applies to a copy in build/eco/src, so rtl/, tb/ and the flow scripts stay those of release 1.0.
 
-What release 1.1 leaves open, beyond release 1.0's list below: its steps ran one by one in r14, not as one `make
-signoff` of both releases; the ECO's coverage and mutants on the patched RTL run in its sign-off but not in `make ci`,
-which runs only its bench and four-state check; the ECO's incremental global routing could not be used, so the changed nets were unrouted and
-routed again by a plain global route (runs/r14.rst); the worst setup path lost 3.0 ps to the ECO without passing
-through it, by coupling of a new net to one of its nets (runs/r14.rst); eco/design.json still names release 1.0's constraints/func.sdc as the
-flow's SDC, which the sign-off notes.
+What release 1.1 leaves open, beyond release 1.0's list below: r15's `make signoff` ran on a copy of r14's build,
+so neither release was rebuilt from an empty build folder for it; the ECO's coverage and mutants on the patched RTL
+run in its sign-off but not in `make ci`, which runs only its bench and four-state check; the ECO's incremental
+global routing could not be used, so the changed nets were unrouted and routed again by a plain global route
+(runs/r14.rst); the worst setup path lost 3.0 ps to the ECO without passing through it, by coupling of a new net to
+one of its nets (runs/r14.rst); eco/design.json names release 1.0's constraints/func.sdc, with which the patched
+RTL was synthesized, as the flow's SDC, and the sign-off notes that the ECO's modes list eco/func.sdc instead; the
+spare cells have not yet served a metal-only change.
 
 ![Routed layout of release 1.1, run r14](runs/layout_1_1.png)
 
@@ -108,7 +115,8 @@ Figures come from commit 16bb9c0 for the RTL and from run r13 otherwise: its sig
 | Hand-off views | Liberty within 5 ps of flat timing | every port group within 5 ps at SS, TT and FF; committed views equal the built ones | make views-check; sign-off run (rebuilt) |
 | Faults of the own checks | each check fails on its fault | 9 of 9 faults caught (the 5 that need the routed database only at the release) | sign-off runs (faults) |
 
-Release 1.1 (run r14) against release 1.0 (r13), from the ECO's record run on commit 7611c40 and its own checks:
+Release 1.1 (run r14) against release 1.0 (r13), from the ECO's record run on commit 7611c40 and its own checks;
+r15's own checks and release runs on commit 056d6cf gave the same figures:
 
 | Target | Specification | Measured (r14) | Source |
 |---|---|---|---|
@@ -163,8 +171,10 @@ inputs, so run it only when they were built from the sources of your checkout.
 `make signoff` builds the design to GDS and the hand-off views (`make views`), runs the project's own checks on the
 routed design (four-state reset simulation, scan shift through every chain of the final netlist, SLVT share,
 floorplan and routing layers, clock insertion, skew and SRAM clock slew at each corner, the bench on the final
-netlist for both fixed latencies, the Liberty models against flat timing and the bus plan), then
-`signoff run signoff/tiber_kem.toml` in both modes. A miss of an own check must stand in signoff/pending under the
+netlist for both fixed latencies, the Liberty models against flat timing and the bus plan), then, for
+release 1.1, `make eco` and `make eco-views` and the ECO's own checks on its routed design, and last `signoff run
+signoff/tiber_kem.toml` and `signoff run signoff/tiber_kem_eco.toml` side by side, each in both modes, on THREADS
+threads each and with its log in build/checks/signoff.log and build/eco/checks/signoff.log. A miss of an own check must stand in signoff/pending under the
 check's name, and the target fails otherwise. `make signoff THREADS=12 SIGNOFF_ARGS="--record"` is the closing
 run, and SIGNOFF_ARGS passes further arguments to the sign-off command. A release is then `signoff run
 signoff/tiber_kem.toml -j 12 --release` on the commit that carries the record, since the command compares a
@@ -185,7 +195,8 @@ applies the patches in eco/, then `eco-synth`, `eco-patch` (the functional patch
 `eco-route` (only the changed nets), `eco-final` and `eco-gds` write build/eco/flow, stamped by their inputs'
 content as the flow's stages are (`make eco-status`). `make eco-views` builds the 1.1 views into build/eco/views,
 `make eco-own-checks` runs the ECO's own checks, and `make signoff` builds both releases and signs off both
-configurations. In r14 the ECO took about 75 minutes, 55 of them in detailed routing.
+configurations. The 1.1 views are committed in views/release_1_1, apart from release 1.0's in views/, whose Liberty
+files release 1.0's configuration holds by the pattern views/tiber_kem_*.lib. In r14 the ECO took about 75 minutes, 55 of them in detailed routing.
 
 Tools that the project needs, all installed on the build machine: the `signoff` command (the project's sign-off),
 Verilator 5, Icarus Verilog 13, Yosys with read_slang, OpenROAD, KLayout, Python 3.11 and GNU make. The ASAP7
