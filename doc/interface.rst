@@ -330,7 +330,7 @@ The register file is an AXI4-Lite slave on axi_clk with an 8-bit byte address an
    * - 0x14
      - INT_ENABLE
      - R/W
-     - 0 DONE, 1 ERROR (release 1.1, see Interrupt)
+     - 0 DONE, 1 ERROR (release 1.1), 2 WAIT_INDEX (release 1.2). See Interrupt
 
 Address bits 1:0 are ignored, and bits not listed read as 0. Reads of other offsets return 0 with OKAY. Writes to offsets other than CONTROL are
 ignored with OKAY, and so is a CONTROL write with wstrb[0] at 0, also while the core is in reset.
@@ -397,23 +397,30 @@ still take effect, without a response.
 
 The feedthrough has no reset.
 
-Interrupt (release 1.1)
------------------------
+Interrupt (releases 1.1 and 1.2)
+--------------------------------
 
 Release 1.1 adds the output axil_irq and the register INT_ENABLE, so that the processor can wait for the engine
 without polling STATUS. Nothing else changes: the other ports, offsets and fields, the decapsulation cycles and the
 constant-time schedule are those of release 1.0.
 
-axil_irq is a level, active high, driven from a register on axi_clk. It is 1 while STATUS.DONE is 1 and
-INT_ENABLE.DONE is 1, or while any ERROR bit is 1 and INT_ENABLE.ERROR is 1. It belongs to the AXI4-Lite port and
-has the same output budget.
+Release 1.2 adds STATUS.WAIT_INDEX as a third source, so that the processor can also wait for the engine's request
+for the index vectors. Again nothing else changes. The ports, the other offsets and fields, the decapsulation
+cycles, the 7-cycle and 2-cycle latencies, the constant-time schedule and the latencies of DONE and ERROR are those
+of release 1.1.
 
-INT_ENABLE (offset 0x14) is read and written like any register. A write takes wdata[1:0] when wstrb[0] is 1, gets
-OKAY, also while the core is in reset, and is ignored with OKAY when wstrb[0] is 0. Bits 31:2 read as 0. Writes to
-offsets other than CONTROL and INT_ENABLE are ignored with OKAY.
+axil_irq is a level, active high, driven from a register on axi_clk. It is 1 while STATUS.DONE is 1 and
+INT_ENABLE.DONE is 1, or while any ERROR bit is 1 and INT_ENABLE.ERROR is 1. From release 1.2 it is also 1 while
+STATUS.WAIT_INDEX is 1 and INT_ENABLE.WAIT_INDEX is 1. It belongs to the AXI4-Lite port and has the same output
+budget.
+
+INT_ENABLE (offset 0x14) is read and written like any register. A write takes wdata[2:0] when wstrb[0] is 1, gets
+OKAY, also while the core is in reset, and is ignored with OKAY when wstrb[0] is 0. Bits 31:3 read as 0. In release
+1.1 a write takes wdata[1:0] and bits 31:2 read as 0. Writes to offsets other than CONTROL and INT_ENABLE are
+ignored with OKAY.
 
 axil_irq follows its sources with the latencies below, in axi_clk cycles. A source that stays 1 keeps axil_irq at 1
-whatever happens to the other one.
+whatever happens to the others.
 
 .. list-table::
    :header-rows: 1
@@ -431,6 +438,12 @@ whatever happens to the other one.
    * - INT_ENABLE write
      - 1 (rise or fall)
      - The axi_clk edge at which the write's bvalid rises
+   * - WAIT_INDEX set, with INT_ENABLE.WAIT_INDEX at 1 (release 1.2)
+     - 1 (rise)
+     - The axi_clk edge at or before the core_clk edge that sets WAIT_INDEX
+   * - WAIT_INDEX cleared by the last index vector or by a core reset, with INT_ENABLE.WAIT_INDEX at 1 (release 1.2)
+     - 1 (fall)
+     - The axi_clk edge at or before the core_clk edge that clears WAIT_INDEX
 
 In other words, axil_irq rises at the first axi_clk edge after the core_clk edge that sets DONE or an ERROR bit.
 DONE is set at the core_clk edge after the match beat is taken. LOAD_FRAME and LOAD_RANGE are set at the second
@@ -443,6 +456,16 @@ CLEAR_DONE decided in the cycle in which DONE rises leaves DONE and axil_irq at 
 at the edge at which its response becomes valid, and axil_irq follows one edge later. Setting an enable bit while
 its source is already 1 raises axil_irq one cycle after the write's response.
 
+WAIT_INDEX is set at the core_clk edge after the m' beat is taken, and cleared at the core_clk edge after the index
+beat that completes the third vector is taken. axil_irq rises at the first axi_clk edge after the first of these
+edges and falls at the first axi_clk edge after the second. START clears DONE, so DONE and WAIT_INDEX are never 1
+together within one decapsulation. With both enabled, axil_irq rises for WAIT, falls after the last index vector and
+rises again for DONE.
+
+When WAIT_INDEX falls near an INT_ENABLE write that clears bit 2, axil_irq falls once and stays at 0.
+It falls at the first axi_clk edge after the earlier of the core_clk edge that clears WAIT_INDEX and the axi_clk
+edge at which the write's bvalid rises.
+
 A read of INT_ENABLE beside a write to it returns either the old or the new value, never another one, as for every
 register.
 
@@ -450,3 +473,7 @@ A register-file reset alone clears INT_ENABLE and axil_irq from edge E + 2 of ax
 it until an enable bit is written again. DONE, MATCH and ERROR are kept. A core reset alone clears DONE, MATCH and
 ERROR from core_clk edge E + 2, and axil_irq falls at the first axi_clk edge after that. INT_ENABLE is kept, so
 axil_irq rises again on the next enabled event.
+
+In release 1.2 a register-file reset alone in WAIT clears all three INT_ENABLE bits and axil_irq, while WAIT_INDEX
+stays 1 and the engine goes on waiting for its index vectors. A core reset alone in WAIT clears WAIT_INDEX from
+core_clk edge E + 2, like DONE and ERROR, and aborts the decapsulation as in release 1.0.
