@@ -217,3 +217,113 @@ reading found. Rows C-7 to C-12 are the cases that such a change breaks, each wi
      - minor
      - The read samples INT_ENABLE at one edge, so it returns the old or the new value.
      - ``+test=irq``
+
+Release 1.2: WAIT_INDEX interrupt
+---------------------------------
+
+Release 1.2 adds STATUS.WAIT_INDEX as a third source of axil_irq, with its enable in INT_ENABLE bit 2, made on the
+spare cells of release 1.1. Rows W-1 to W-5 are the cases that a third source breaks, each with the bench case that
+covers it. Every case is a named step of ``+test=irq_wait``, which make eco12-bench runs under the sign-off command
+with release 1.2's configuration. The sign-off command also ran it with coverage and mutants on that configuration
+(lock, design, bench, coverage and mutants).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W-1
+     - INT_ENABLE.WAIT_INDEX is set while WAIT_INDEX is already 1. An interrupt that only looks at the rising edge
+       of WAIT_INDEX never fires, and the engine waits for index vectors that nobody sends.
+     - moderate
+     - axil_irq is a level of the enabled sources, so it rises one axi_clk cycle after the write's response.
+     - ``+test=irq_wait``: INT_ENABLE.WAIT_INDEX written in WAIT.
+   * - W-2
+     - WAIT_INDEX falls in the cycle of an INT_ENABLE write that clears bit 2. Taken at different edges, the two
+       could drop axil_irq late or let it fall and rise again.
+     - moderate
+     - axil_irq is recomputed at every axi_clk edge from the enable register and the WAIT_INDEX level, so it falls
+       once, at the first axi_clk edge after the earlier of the two.
+     - ``+test=irq_wait``: WAIT_INDEX cleared from two core cycles before to three after the edge that raises the
+       write's response.
+   * - W-3
+     - DONE and WAIT_INDEX are both enabled over a decapsulation. If axil_irq stayed 1 from WAIT to DONE, software
+       could not tell the request for index vectors from the end of the decapsulation.
+     - minor
+     - START clears DONE, so the two sources are never 1 together in one decapsulation. axil_irq rises for WAIT,
+       falls one cycle after the last index vector and rises again for DONE.
+     - ``+test=irq_wait``: DONE and WAIT_INDEX enabled over a decapsulation.
+   * - W-4
+     - A core reset in WAIT clears WAIT_INDEX, but axil_irq is held from before the reset, or INT_ENABLE is cleared
+       with the core.
+     - moderate
+     - axil_irq falls at the first axi_clk edge after core_clk edge E + 2, which clears WAIT_INDEX. INT_ENABLE is in
+       the register file and is kept.
+     - ``+test=irq_wait``: core reset in WAIT from an odd and from an even edge.
+   * - W-5
+     - A register-file reset alone in WAIT leaves axil_irq at 1 with INT_ENABLE at 0, or aborts the engine's wait.
+     - moderate
+     - The reset clears INT_ENABLE and the axil_irq register only. WAIT_INDEX stays 1, the remaining index
+       vectors complete the decapsulation, and axil_irq stays 0 until bit 2 is written again.
+     - ``+test=irq_wait``: register-file reset alone in WAIT.
+
+Release 1.2: the metal-only change
+----------------------------------
+
+Rows M-1 to M-5 are the faults found in reading the plan of release 1.2's change itself: spare cells wired in
+metal alone on release 1.1's routed database. Each row names the script, check or run that covers it. runs/r16.rst
+records the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M-1
+     - TIELO is the only tie cell, so NAND2(x, 0) and an OAI21 with B at 0 are stuck at 1. An input left open reads
+       0 in the proofs but floats in silicon, and no check would see it.
+     - major
+     - Every input of a used spare cell takes a patch signal. An inverter made of a NAND2 or NOR2 takes the signal on
+       both inputs. eco/1_2/map.py stops when an input of a used cell is left on a tie or open.
+     - make eco12-floorplan-check: spare_inputs holds every input of every spare cell to a driven net, with its
+       fault (tests/faults/open_spare_input.tcl)
+   * - M-2
+     - A changed net that is unrouted and routed whole loses its shapes on V4 and above (the axi_clk leaf, or a
+       tapped net routed over a macro on M5 and M6), so frozen layers fails, and a route on M1 to M4 alone finds no
+       path between rows.
+     - major
+     - Each tapped net keeps its wiring, and its new pin is joined by a stub to the nearest remaining M2 to M4 shape
+       of the net, routed in a scratch session in which every other net is special wiring (eco/1_2/stubs.py). Wires
+       that reached a pin that left its net are cut back to the first held shape only. eco/1_2/merge.py counts the
+       shapes per layer and stops on any change on a held layer.
+     - reports/shapes_changed.txt of make eco12 (zero on V4 to M9); sign-off frozen with layers V4 to M9
+   * - M-3
+     - The SRAMs block M1 to M4, so the nearest cluster by distance can be the farthest by routed length. acc_a1
+       splits the register file, and a long clock stub risks the 60 ps clock-pin slew limit.
+     - moderate
+     - eco/1_2/map.py chooses the clusters by routed length on a grid in which every macro blocks, and each stub
+       ends on the side of acc_a1 where the tapped net's lower-layer shapes lie (reports/map.txt names cluster and
+       side for each connection).
+     - reports/map.txt; make eco12-clock-check; sign-off clocks
+   * - M-4
+     - Naming the used spare gates in frozen.except switches base_layers off for them, so a later resize or Vt swap
+       of a used gate would pass unseen.
+     - moderate
+     - frozen.except names only the spare flop, which the clock tree check flags as a new sink. Every spare cell,
+       used or not, is held to its master, place and orientation.
+     - sign-off frozen; make eco12-floorplan-check: spare_cells, with its fault (tests/faults/move_spare_cell.tcl)
+   * - M-5
+     - Without the SLVT and bus-plan checks on release 1.2's database, a new M2 to M4 wire that couples onto a bus
+       would go unmeasured, as a new net of release 1.1 cost 3.0 ps of setup.
+     - moderate
+     - Both checks run on release 1.2's final database and extraction, and the ECO times both modes at SS, TT and
+       FF before and after the change.
+     - make eco12-vt-share and make eco12-bus-plan-check; reports/eco12_summary.txt
