@@ -109,15 +109,24 @@ $(ECO12_FLOW)/patch.odb $(ECO12_FLOW)/patch.def $(ECO12_FLOW)/plan.json $(ECO12_
 	  tee $(ECO12_FLOW)/logs/map.log
 	$(call eco12_stage_end,eco12_map)
 
-# Route the connections on M2 to M4 with every other net held, then merge them and count the
-# shapes that changed on each layer
+# Route the connections on M2 to M4 with every other net held, merge them and check the rules around
+# the change with the router's checker. The router does not check corner spacing against held
+# wiring, so each new marker becomes a blockage and the route runs again, four attempts at most.
+ECO12_ATTEMPTS := 4
 $(ECO12_FLOW)/route.odb $(ECO12_FLOW)/routes.json $(ECO12_FLOW)/reports/shapes_changed.txt &: \
   $(call eco12_stage_needs,eco12_route) | $(ECO12_FLOW)/patch.odb
 	$(call eco12_stage_begin,eco12_route)
-	set -o pipefail; $(ECO12_ENV) $(call eco12_time,routes.json) $(ECO12_PYTHON) eco/1_2/stubs.py 2>&1 | \
-	  tee $(ECO12_FLOW)/logs/stubs.log
-	set -o pipefail; $(ECO12_ENV) $(call eco12_time,route.odb) $(ECO12_PYTHON) eco/1_2/merge.py 2>&1 | \
-	  tee $(ECO12_FLOW)/logs/merge.log
+	rm -f $(ECO12_FLOW)/blockages.json
+	set -o pipefail; attempt=1; while true; do \
+	  echo "eco12: route attempt $$attempt"; \
+	  $(ECO12_ENV) $(call eco12_time,routes.json) $(ECO12_PYTHON) eco/1_2/stubs.py 2>&1 | \
+	    tee $(ECO12_FLOW)/logs/stubs_$$attempt.log || exit 1; \
+	  $(ECO12_ENV) $(call eco12_time,route.odb) $(ECO12_PYTHON) eco/1_2/merge.py 2>&1 | \
+	    tee $(ECO12_FLOW)/logs/merge_$$attempt.log; status=$$?; \
+	  if [ $$status = 0 ]; then break; fi; \
+	  if [ $$status != 3 ] || [ $$attempt -ge $(ECO12_ATTEMPTS) ]; then exit 1; fi; \
+	  attempt=$$((attempt + 1)); \
+	done
 	$(call eco12_stage_end,eco12_route)
 
 # Write the final database and hand-off files, time both releases in both modes on their

@@ -2,6 +2,8 @@
 
 import collections
 import os
+import re
+import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -22,20 +24,134 @@ tech = block.getDb().getTech()
 plan = wires.read_json(os.path.join(OUT, 'plan.json'))
 routes = wires.read_json(os.path.join(OUT, 'routes.json'))
 
+# Nodes of a wiring: each point of a path on its layer, a via's point on both of its layers
+def nodes(elements):
+    found = set()
+    for element in elements:
+        layer = element['layer']
+        x = y = None
+        for op in element['ops']:
+            if op[0] in ('point', 'point_ext'):
+                x, y = op[1], op[2]
+                found.add((layer, x, y))
+            elif op[0] == 'via':
+                via = tech.findVia(op[1])
+                layer = via.getTopLayer().getName() if via.getBottomLayer().getName() == layer else \
+                    via.getBottomLayer().getName()
+                found.add((layer, x, y))
+    return found
+
+
+# Join a stub to its net where it ends. Extraction joins wires only at shared points, so a stub that
+# ends inside a wire splits that wire there, and one that ends inside a via's landing gets a piece of
+# wire on the landing up to the via's point.
+def join(existing, stub):
+    ends = nodes(stub)
+    joined = []
+    links = []
+    for element in existing:
+        kinds = [op[0] for op in element['ops']]
+        if kinds in (['point', 'point'], ['point', 'point_ext'], ['point_ext', 'point'], ['point_ext', 'point_ext']):
+            (_, x1, y1, *_), (_, x2, y2, *_) = element['ops']
+            inside = sorted({(x, y) for layer, x, y in ends if layer == element['layer'] and (x, y) not in
+                             ((x1, y1), (x2, y2)) and ((x1 == x2 == x and min(y1, y2) < y < max(y1, y2)) or
+                                                        (y1 == y2 == y and min(x1, x2) < x < max(x1, x2)))},
+                            key=lambda point: abs(point[0] - x1) + abs(point[1] - y1))
+            if inside:
+                points = [element['ops'][0]] + [['point', x, y] for x, y in inside] + [element['ops'][1]]
+                for first, second in zip(points, points[1:]):
+                    joined.append({'layer': element['layer'], 'type': element['type'], 'ops': [first, second],
+                                   **({'rule': element['rule']} if element.get('rule') else {})})
+                continue
+        if kinds == ['point', 'via']:
+            px, py = element['ops'][0][1:3]
+            via = tech.findVia(element['ops'][1][1])
+            for box in via.getBoxes():
+                layer = box.getTechLayer().getName()
+                if layer not in wires.LOWER_ROUTING:
+                    continue
+                for end_layer, x, y in ends:
+                    if end_layer == layer and (x, y) != (px, py) and px + box.xMin() <= x <= px + box.xMax() and \
+                            py + box.yMin() <= y <= py + box.yMax():
+                        corner = [['point', x, y], ['point', px, y], ['point', px, py]]
+                        corner = [op for index, op in enumerate(corner) if index == 0 or op[1:] != corner[index - 1][1:]]
+                        links.append({'layer': layer, 'type': 'ROUTED', 'ops': corner})
+        joined.append(element)
+    return joined, links
+
+
 # Add each stub after the net's wiring; a net routed whole gets its wiring anew
+joins = []
 for name, elements in sorted(routes.items()):
     net = block.findNet(name)
     if name in plan['stubs']:
         if net.getWire() is None:
             raise SystemExit(f'merge: stub net {name} has no wiring to join')
-        wires.encode(net.getWire(), elements, tech, append=True)
+        existing = wires.decode(net.getWire())
+        joined, links = join(existing, elements)
+        if not (nodes(elements) & nodes(existing + links)) and not links and len(joined) == len(existing):
+            raise SystemExit(f'merge: the stub of {name} shares no point with the net')
+        wires.encode(net.getWire(), joined + links + elements, tech)
+        joins.append(f'{name}: {len(joined) - len(existing)} wires split, {len(links)} landing pieces')
     else:
         if net.getWire() is not None:
             raise SystemExit(f'merge: {name} is routed whole but still has wiring')
         wires.encode(odb.dbWire_create(net), elements, tech)
 log(f'{len(routes)} nets merged')
+for line in joins:
+    log('  ' + line)
 design.writeDb(os.path.join(OUT, 'route.odb'))
 log(f'wrote {OUT}/route.odb')
+
+# Check the routing rules around the change with the detailed router's own checker, which sees the new
+# wires against every neighbour, and compare with release 1.1 over the same area
+x1 = min(op[1] for elements in routes.values() for e in elements for op in e['ops'] if op[0].startswith('point'))
+y1 = min(op[2] for elements in routes.values() for e in elements for op in e['ops'] if op[0].startswith('point'))
+x2 = max(op[1] for elements in routes.values() for e in elements for op in e['ops'] if op[0].startswith('point'))
+y2 = max(op[2] for elements in routes.values() for e in elements for op in e['ops'] if op[0].startswith('point'))
+box = f'{x1 - 2000} {max(0, y1 - 2000)} {x2 + 2000} {y2 + 2000}'
+design.evalTclString(f'set_thread_count {os.environ.get("ECO12_THREADS", "8")}')
+after_report = os.path.join(REPORTS, 'route_drc.rpt')
+design.evalTclString(f'drt::check_drc -box {{{box}}} -output_file {after_report}')
+
+
+def violations(path):
+    found = []
+    with open(path) as handle:
+        text = handle.read()
+    for block_text in text.split('violation type: ')[1:]:
+        kind = block_text.splitlines()[0].strip()
+        sources = re.findall(r'net:(\S+)', block_text)
+        match = re.search(r'bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)', block_text)
+        if not match:
+            raise SystemExit(f'merge: cannot read a violation in {path}')
+        found.append((kind, sources, [float(v) for v in match.groups()[:4]], match.group(5)))
+    return found
+
+
+start_report = os.path.join(REPORTS, 'route_drc_start.rpt')
+script = os.path.join(OUT, 'route_drc_start.tcl')
+with open(script, 'w') as handle:
+    handle.write(f'read_db {START}\nset_thread_count {os.environ.get("ECO12_THREADS", "8")}\n'
+                 f'drt::check_drc -box {{{box}}} -output_file {start_report}\n')
+if subprocess.call(['openroad', '-no_init', '-no_splash', '-exit', '-log', os.path.join(OUT, 'logs', 'route_drc_start.log'),
+                    script], stdout=subprocess.DEVNULL) != 0 or not os.path.exists(start_report):
+    raise SystemExit('merge: the check of release 1.1 over the same area did not run')
+changed = set(routes) | {name for name in plan['stubs']}
+after = violations(after_report)
+known = {(kind, tuple(box_values), layer) for kind, _, box_values, layer in violations(start_report)}
+new = [v for v in after if set(v[1]) & changed and (v[0], tuple(v[2]), v[3]) not in known]
+log(f'{len(after)} markers of the router\'s checker in {box} (dbu), {len(new)} of them on changed nets')
+if new:
+    blockages_path = os.path.join(OUT, 'blockages.json')
+    blockages = wires.read_json(blockages_path) if os.path.exists(blockages_path) else []
+    dbu = block.getDbUnitsPerMicron()
+    for kind, sources, (bx1, by1, bx2, by2), layer in new:
+        blockages.append([layer, int(bx1 * dbu) - 30, int(by1 * dbu) - 30, int(bx2 * dbu) + 30, int(by2 * dbu) + 30])
+        log(f'  {kind} {" ".join(sources)} on {layer} at ({bx1}, {by1})')
+    wires.write_json(blockages_path, blockages)
+    log(f'{len(blockages)} blockages written for the next attempt')
+    sys.exit(3)
 
 
 # Every wire, via, patch and special shape of a database, by layer

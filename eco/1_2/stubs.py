@@ -80,28 +80,44 @@ for net in block.getNets():
     held += 1
 log(f'{held} nets held as special wiring')
 
-# Each stub routes from its new pins to a pin placed on the nearest remaining wire of its net. The
-# net's own wires join it again after the global route, which skips nets with special wiring.
-saved = {}
+# Each stub routes from its new pins to a pin on the nearest remaining wire of its net. The rest of that
+# net's wiring stands as a held net of its own, so that no other new wire crosses it.
 for name, stub in plan['stubs'].items():
     net = block.findNet(name)
-    saved[name] = wire_to_special(net)
+    if net.getWire() is None:
+        raise SystemExit(f'stubs: stub net {name} has no wiring')
+    elements = wires.decode(net.getWire())
+    odb.dbWire_destroy(net.getWire())
+    target = tuple(stub['target'])
+    shapes = [shape for element in elements for shape in wires.element_shapes(element, tech)]
+    if target not in shapes:
+        raise SystemExit(f'stubs: the target of {name} is not one of its shapes')
+    # the target and the shapes that touch it on its layer belong to the stub's pin, not to the held net
+    shapes = [shape for shape in shapes if not (shape[0] == target[0] and wires.touches(shape, target))]
+    held_net = odb.dbNet_create(block, f'{name}__held')
+    held_net.setSigType('SIGNAL')
+    special = odb.dbSWire_create(held_net, 'ROUTED')
+    for layer, x1, y1, x2, y2 in shapes:
+        odb.dbSBox_create(special, tech.findLayer(layer), x1, y1, x2, y2, 'NONE')
+    held_net.setSpecial()
     keep = {tuple(pin) for pin in stub['pins']}
     for term in list(net.getITerms()):
         if (term.getInst().getName(), term.getMTerm().getName()) not in keep:
             term.disconnect()
-    layer, x1, y1, x2, y2 = stub['target']
-    first = block.findInst(stub['pins'][0][0]).findITerm(stub['pins'][0][1])
-    shape = wires.iterm_shapes(first)[0]
-    px, py = (shape[1] + shape[3]) // 2, (shape[2] + shape[4]) // 2
-    cx, cy = min(max(px, x1), x2), min(max(py, y1), y2)
-    bterm = odb.dbBTerm_create(net, f'eco12_target_{len(saved)}')
+    bterm = odb.dbBTerm_create(net, f'eco12_target_{len(plan["stubs"])}_{name}')
     bterm.setIoType('INPUT')
     bterm.setSigType(net.getSigType())
     bpin = odb.dbBPin_create(bterm)
-    odb.dbBox_create(bpin, tech.findLayer(layer), max(x1, cx - TARGET_HALF), max(y1, cy - TARGET_HALF),
-                     min(x2, cx + TARGET_HALF), min(y2, cy + TARGET_HALF))
+    odb.dbBox_create(bpin, tech.findLayer(target[0]), *target[1:])
     bpin.setPlacementStatus('PLACED')
+
+# Keep the new wiring off the places where an earlier attempt broke a rule that the router does not
+# check against held wiring
+blockages = os.path.join(OUT, 'blockages.json')
+if os.path.exists(blockages):
+    for layer, x1, y1, x2, y2 in wires.read_json(blockages):
+        odb.dbObstruction_create(block, tech.findLayer(layer), x1, y1, x2, y2)
+    log(f'{len(wires.read_json(blockages))} blockages from earlier attempts')
 
 design.evalTclString(f'set_thread_count {os.environ.get("ECO12_THREADS", "8")}')
 design.evalTclString('set_routing_layers -signal M2-M4 -clock M2-M4')
@@ -110,9 +126,6 @@ missing = [name for name in routed if not block.findNet(name).getGuides()]
 if missing:
     raise SystemExit(f'stubs: no guides for {", ".join(sorted(missing))}')
 log('global route done, every net has guides')
-
-for name, shapes in saved.items():
-    add_special(block.findNet(name), shapes)
 
 drc = os.path.join(REPORTS, 'stubs_drc.rpt')
 iterations = os.environ.get('ECO12_DRT_ITER')
