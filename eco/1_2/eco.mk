@@ -42,7 +42,7 @@ eco12_route_VALUES := FLOW_HOME=$(FLOW_HOME) ECO12_THREADS=$(ECO12_THREADS)
 eco12_route_AFTER := eco12_map
 eco12_route_OUTPUTS := $(ECO12_FLOW)/route.odb $(ECO12_FLOW)/routes.json $(ECO12_FLOW)/reports/shapes_changed.txt
 
-eco12_final_FILES := eco/1_2/final.tcl eco/1_2/timing.tcl eco/1_2/summary.py eco/chains.tcl eco/timing.tcl \
+eco12_final_FILES := eco/1_2/final.tcl eco/1_2/timing.tcl eco/1_2/summary.py eco/1_2/spef_check.py eco/chains.tcl eco/timing.tcl \
   eco/cells.tcl flow/report.tcl flow/kit.tcl eco/func.sdc eco/shift.sdc $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.spef
 eco12_final_VALUES := FLOW_HOME=$(FLOW_HOME) ECO12_THREADS=$(ECO12_THREADS)
 eco12_final_AFTER := eco12_route
@@ -134,6 +134,7 @@ $(ECO12_FLOW)/route.odb $(ECO12_FLOW)/routes.json $(ECO12_FLOW)/reports/shapes_c
 $(eco12_final_OUTPUTS) &: $(call eco12_stage_needs,eco12_final) | $(ECO12_FLOW)/route.odb
 	$(call eco12_stage_begin,eco12_final)
 	$(ECO12_ENV) $(call eco12_time,final.odb) $(ECO12_OPENROAD) -log $(ECO12_FLOW)/logs/final.log eco/1_2/final.tcl
+	python3 eco/1_2/spef_check.py $(ECO12_FLOW)
 	status=0; for mode in func shift; do \
 	  $(ECO12_ENV) ECO_MODE=$$mode ECO_TAG=eco12_after_$$mode ECO_DB=$(ECO12_FLOW)/final.odb \
 	    ECO_SPEF=$(ECO12_FLOW)/final.spef ECO_FUNC_SDC=eco/func.sdc ECO_SHIFT_SDC=eco/shift.sdc \

@@ -80,6 +80,26 @@ def join(existing, stub):
     return joined, links
 
 
+# A stub segment that lies on a wire of its net adds nothing but a loop, which extraction leaves open:
+# it split eco_net_39, whose stub ran along the wire it landed on
+def covered(element, existing):
+    ops = element['ops']
+    if len(ops) != 2 or any(op[0] not in ('point', 'point_ext') for op in ops):
+        return False
+    (x1, y1), (x2, y2) = ops[0][1:3], ops[1][1:3]
+    for other in existing:
+        other_ops = other['ops']
+        if other['layer'] != element['layer'] or len(other_ops) != 2 or \
+                any(op[0] not in ('point', 'point_ext') for op in other_ops):
+            continue
+        (a1, b1), (a2, b2) = other_ops[0][1:3], other_ops[1][1:3]
+        if y1 == y2 == b1 == b2 and min(a1, a2) <= min(x1, x2) and max(x1, x2) <= max(a1, a2):
+            return True
+        if x1 == x2 == a1 == a2 and min(b1, b2) <= min(y1, y2) and max(y1, y2) <= max(b1, b2):
+            return True
+    return False
+
+
 # Add each stub after the net's wiring; a net routed whole gets its wiring anew
 joins = []
 for name, elements in sorted(routes.items()):
@@ -88,11 +108,13 @@ for name, elements in sorted(routes.items()):
         if net.getWire() is None:
             raise SystemExit(f'merge: stub net {name} has no wiring to join')
         existing = wires.decode(net.getWire())
+        elements = [element for element in elements if not covered(element, existing)]
         joined, links = join(existing, elements)
         if not (nodes(elements) & nodes(existing + links)) and not links and len(joined) == len(existing):
             raise SystemExit(f'merge: the stub of {name} shares no point with the net')
         wires.encode(net.getWire(), joined + links + elements, tech)
-        joins.append(f'{name}: {len(joined) - len(existing)} wires split, {len(links)} landing pieces')
+        joins.append(f'{name}: {len(routes[name]) - len(elements)} stub wires on the net\'s own wire dropped, '
+                     f'{len(joined) - len(existing)} wires split, {len(links)} landing pieces')
     else:
         if net.getWire() is not None:
             raise SystemExit(f'merge: {name} is routed whole but still has wiring')
