@@ -348,6 +348,61 @@ The Liberty models of release 1.1 agree with flat timing of the ECO's database w
 up to 40 ps later (setup) and 39 ps earlier (hold) than flat timing at SS, and the earliest output change comes out
 up to 32 ps later than flat timing at SS (build/eco/views/check/comparison.rst).
 
+Release 1.2
+-----------
+
+Release 1.2 adds INT_ENABLE bit 2 (WAIT_INDEX) and a third source of axil_irq, as a metal-only ECO on release 1.1's
+routed database (run r16). Every cell of release 1.1, fill included, is the same cell in the same place, and the
+layers from V4 up keep every wire, via and fill shape, so the base layers and the upper masks of 1.1 serve 1.2.
+Pins, budgets, clocks and power are those of release 1.1. The views of release 1.2 are
+views/release_1_2/tiber_kem_1_2.lef and tiber_kem_1_2_SS.lib, _TT.lib and _FF.lib, built by make eco12-views into
+build/eco_1_2/views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Item
+     - Release 1.2
+   * - Register
+     - INT_ENABLE, 0x14, bit 2 WAIT_INDEX beside bits 1:0, cleared by axi_rst_n. The Interface specification gives
+       the two new latencies (section Interrupt)
+   * - Cells
+     - 10 spare cells of release 1.1 in clusters spare_02, spare_03 and spare_54, wired on M1 to M4 with vias V1 to
+       V3 (runs/r16.rst). eco/1_2/spares.txt lists the 560 spare cells that are left, for the next change
+   * - Scan
+     - The spare flop spare_02_flop holds INT_ENABLE bit 2 and sits in chain 3 between INT_ENABLE bits 1 and 0, so
+       chain 3 has 914 flops and no longer inverts. The other chains are those of release 1.0
+   * - Clock
+     - The new flop is a sink of the axi_clk leaf clknet_3_6, joined by a 15.2 um stub on M2 to M4
+
+Building
+--------
+
+Each stage of the flow and of both ECOs runs again only when the content of its inputs changes: its scripts, the
+RTL and SDC that it reads, the values it runs with (thread counts among them) and the outputs of the stages before
+it. Each stage writes a stamp with these hashes (build/flow/stamps, build/eco/flow/stamps and
+build/eco_1_2/flow/stamps), and make flow-status, eco-status and eco12-status show which stages a build would run.
+The views' rules go by file dates, so a build folder restored under a new checkout writes the views again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Build
+     - Stages and times
+   * - Release 1.0 (make final, make views)
+     - Synthesis to the post-route repair took 3 h 46 min in r13 (4 threads up to scan stitching, 12 from the clock
+       tree on), the repair stage 81 min and the fix stage 51 min on 8 threads, the final stage 6 min, the views about
+       13 min. Detailed routing needs 37 GB and the repair's reroute 45 GB (runs/r13.rst)
+   * - Release 1.1 (make eco, make eco-views)
+     - About 75 minutes in r14, 55 of them in detailed routing of the changed nets (runs/r14.rst)
+   * - Release 1.2 (make eco12, make eco12-views)
+     - About 20 minutes in r16: synthesis 4.5 min, map, stub routing and merge 8.5 min, final database and the
+       timing of both releases 8 min (runs/r16.rst)
+   * - Sign-off
+     - Each full sign-off run took 85 to 135 minutes (runs/r13.rst, runs/r15.rst, runs/r16.rst)
+
 Figures that rest on the SRAM model
 -----------------------------------
 
@@ -380,3 +435,10 @@ command's release runs of the ECO's configuration and of release 1.0's passed in
 included for the ECO, and both releases' own checks all passed on their final databases. The points above hold for it too. Beyond them, its views were measured against flat timing of the ECO's
 database only (Release 1.1), and the spare cells have not yet served a metal-only change, so their reach (39.4 um of
 routed wire at most) is a measure of distance, not of a routed change.
+
+Release 1.2 is built by run r16 but not released: its `--record` sign-off run passed (runs/r16.rst), and the
+`--release` run on the commit that carries the record has not been made, nor one make signoff of all three releases
+together. The points above hold for it too. Beyond them, the record run ran without the [[rebuilt]] entries of the
+1.2 views, which were rebuilt beside it; the router does not check corner spacing against held wiring, so the
+route stage relies on the router's own checker over the area of the change and on blockages, and the sign-off drc
+sampled 159 of the die's 792 windows.

@@ -508,6 +508,16 @@ the row ends, and three clusters fill gaps that the grid leaves at the die edges
 from a cluster. eco/spares.txt lists every spare with its cluster, cell, instance name and place, and is the input
 of a later metal-only ECO. It is written by the ECO's placement stage.
 
+Spare cells used by release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is the first change made on the spares, in metal alone (runs/r16.rst). It uses 10 of them: the flop,
+inverter, OAI21 and AOI21 of spare_02 west of acc_a1, the NOR2, AOI21 and inverter of spare_54 under acc_a0's south
+end, and the NOR2, AOI21 and inverter of spare_03 east of acc_a1. The tie cells of those clusters still hold every
+unused input. The distance measure above proved optimistic beside the macros, because the SRAMs block M1 to M4: the
+nearest cluster by distance can be much farther by routed length, so the clusters were chosen by routed length with
+the macros blocking, and the stubs of the change are 10 to 37 um long. eco/1_2/spares.txt lists the 560 spares left.
+
 Power grid
 ----------
 

@@ -23,6 +23,23 @@ sdc = ["eco/func.sdc"]
 name = "shift"
 sdc = ["eco/shift.sdc"]
 
+# hand-off views of release 1.2, rebuilt from its final database by make eco12-views
+[[rebuilt]]
+committed = "views/release_1_2/tiber_kem_1_2.lef"
+built = "build/eco_1_2/views/tiber_kem.lef"
+
+[[rebuilt]]
+committed = "views/release_1_2/tiber_kem_1_2_SS.lib"
+built = "build/eco_1_2/views/tiber_kem_SS.lib"
+
+[[rebuilt]]
+committed = "views/release_1_2/tiber_kem_1_2_TT.lib"
+built = "build/eco_1_2/views/tiber_kem_TT.lib"
+
+[[rebuilt]]
+committed = "views/release_1_2/tiber_kem_1_2_FF.lib"
+built = "build/eco_1_2/views/tiber_kem_FF.lib"
+
 # scan chains are stitched into the placed database, so only the layout has them
 [[inserted]]
 hold = { scan_en = 0 }
@@ -93,3 +110,29 @@ max = 1
 figure = "bench_irq_wait_clear_cycles"
 min = 1
 max = 1
+
+# Bad inputs for release 1.2's own checks. Each build step writes a bad copy of an output in the copy of
+# the project that sign-off makes; the check targets build nothing, so they judge it.
+[[fault]]
+name = "eco12_floorplan_short_chain"
+build = "FAULT_ODB=build/eco_1_2/flow/final.odb openroad -no_init -no_splash -threads 2 -exit tests/faults/skip_spare_flop.tcl"
+command = "make eco12-floorplan-check"
+says = "chain 3: 913 flops, not 914"
+needs = ["build/eco_1_2/flow/final.odb", "build/eco_1_2/flow/used_cells.txt", "build/flow/reports/scan_chains.txt"]
+release = true
+
+[[fault]]
+name = "eco12_floorplan_spare_moved"
+build = "FAULT_ODB=build/eco_1_2/flow/final.odb openroad -no_init -no_splash -threads 2 -exit tests/faults/move_spare_cell.tcl"
+command = "make eco12-floorplan-check"
+says = "spare_05_inv at 199.530 19.440, not 199.476 19.440"
+needs = ["build/eco_1_2/flow/final.odb", "build/eco_1_2/flow/used_cells.txt", "build/flow/reports/scan_chains.txt"]
+release = true
+
+[[fault]]
+name = "eco12_floorplan_spare_input_open"
+build = "FAULT_ODB=build/eco_1_2/flow/final.odb openroad -no_init -no_splash -threads 2 -exit tests/faults/open_spare_input.tcl"
+command = "make eco12-floorplan-check"
+says = "1 open or on a net without a driver (spare_05_nand2/A)"
+needs = ["build/eco_1_2/flow/final.odb", "build/eco_1_2/flow/used_cells.txt", "build/flow/reports/scan_chains.txt"]
+release = true
