@@ -152,3 +152,12 @@ routing and detailed routing. Area is the standard-cell area from the placement 
      - 
      - 0
      - 15,597
+   * - r16
+     - Release 1.2: metal-only ECO (INT_ENABLE bit 2, WAIT_INDEX interrupt) on 10 spare cells of r14's final database by the scripts in eco/1_2/ (runs/r16.rst); no cell changed, no shape changed from V4 up
+     - ECO GDS, 1.2 views, own checks (8 of 8 pass) and the --record sign-off run (SIGNOFF PASS, 29 passed); no --release run yet; figures from the ECO's final timing
+     - +10.1
+     - 0
+     - +10.6 (FF)
+     - 
+     - 0
+     - 15,597

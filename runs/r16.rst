@@ -166,4 +166,35 @@ failed attempts included.
 Sign-off
 --------
 
-SIGNOFF_SECTION
+The own checks of release 1.2 all passed on the final database (make eco12-own-checks, 8 of 8): four-state,
+scan shift 16 of 16 (chain 3 914 flops, 1 latch), SLVT 0%, floorplan and scan 14 of 14 items (spare_cells: 570
+cells at their master, place and orientation; spare_inputs: 1083 inputs driven; 56 spare flops out of the chains
+and spare_02_flop counted in chain 3), clock (core_clk skew 81.3 / 56.3 / 51.8 ps at SS / TT / FF, axi_clk 12.1 ps,
+insertion 432.8 ps, SRAM clock slew 43.0 ps), netlist bench (7 and 2 cycles, irq_wait_set_cycles and
+irq_wait_clear_cycles both 1), views within 5 ps of flat timing (at most 4.6 ps) and bus plan 58 of 58.
+
+A short run, `signoff run signoff/tiber_kem_1_2.toml --only lock,equiv,rtl,frozen`, on the first database showed
+that the equivalence checks match spare_02_flop to the RTL's INT_ENABLE bit 2 by function, so the flop keeps its
+spare name and frozen.except names it alone (the clock tree gains it as a sink).
+
+Three sign-off runs with `--record` were started. The first (21:51) was stopped after drc failed on the corner
+spacings above. The second (22:42 to 23:50) passed every check but parasitics (eco_net_39 open), and its figures,
+which the command wrote to runs/signoff.csv, were not kept. The third, `signoff run signoff/tiber_kem_1_2.toml -j 10
+--record` on the database of commit 99e8ecb's scripts (00:19 to 01:28), gave:
+
+.. code-block:: text
+
+   PASS  frozen       18 of 18 items passed, 372 s
+   PASS  parasitics   3 of 3 items passed, 2231 s
+   PASS  drc          3 of 3 items passed, 1130 s
+   PASS  routing      6 of 6 items passed, 3928 s
+   PASS  goals        13 of 13 items passed, 0 s
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS tiber_kem_1_2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its configuration then had no [[rebuilt]] entries, because the views were being rebuilt from the same database
+beside it; the committed configuration lists them, and the views' own check passed. Its figures: setup +10.1 ps at
+SS, hold +15.2 / +11.5 / +10.6 ps at SS / TT / FF, port skew 38.6 ps, clock-pin slew 46.4 ps, IR drop 2.00%, power
+155.3 mW, 0 router and 0 DRC violations, cells added, removed, resized and moved 0, 25 nets rerouted, both new
+interrupt latencies 1. The `--release` run on the commit that carries the record has not been made, so release 1.2
+is not released.

@@ -15,6 +15,27 @@ tiber_kem,setup_slack_ns,0.012461
 tiber_kem,synth_cells,98138
 tiber_kem,timed_endpoints,63978
 tiber_kem,wire_length_um,1.05398e+06
+tiber_kem_1_2,bench_decap_cycles,6529
+tiber_kem_1_2,bench_feedthrough_cycles,2
+tiber_kem_1_2,bench_irq_clear_cycles,0
+tiber_kem_1_2,bench_irq_enable_cycles,1
+tiber_kem_1_2,bench_irq_set_cycles,1
+tiber_kem_1_2,bench_irq_wait_clear_cycles,1
+tiber_kem_1_2,bench_irq_wait_set_cycles,1
+tiber_kem_1_2,bench_lane_to_acc_cycles,7
+tiber_kem_1_2,cell_area_um2,15597.2
+tiber_kem_1_2,core_area_um2,75270.6
+tiber_kem_1_2,decaps_per_second,172306
+tiber_kem_1_2,die_area_um2,75872.7
+tiber_kem_1_2,excepted_endpoints,0
+tiber_kem_1_2,exceptions,2
+tiber_kem_1_2,hold_slack_ns,0.010645
+tiber_kem_1_2,period_ns,0.8889
+tiber_kem_1_2,power_mw,155.25
+tiber_kem_1_2,setup_slack_ns,0.010087
+tiber_kem_1_2,synth_cells,98247
+tiber_kem_1_2,timed_endpoints,63996
+tiber_kem_1_2,wire_length_um,1.05601e+06
 tiber_kem_eco,bench_decap_cycles,6529
 tiber_kem_eco,bench_feedthrough_cycles,2
 tiber_kem_eco,bench_irq_clear_cycles,0
