@@ -51,8 +51,9 @@ include eco/1_2/eco.mk
 # failed. A miss of an own check must stand in signoff/pending under its name.
 ROUTED_CHECKS := four-state scan-shift-final vt-share-final floorplan-check-final clock-check netlist-bench views-check bus-plan-check
 .PHONY: signoff own-checks worst-paths scan-shift-final vt-share-final floorplan-check-final
-# Run every release's own checks, then the three sign-off runs side by side, each on THREADS threads,
-# and fail if any of the six failed
+# Run every release's own checks, then the three sign-off runs, at most two at a time, each on THREADS
+# threads, and fail if any of the six failed. Three runs side by side need more than the build machine's
+# 48 GB (run r17: the kernel stopped release 1.2's run for want of memory), so 1.2 follows 1.1.
 signoff: $(FLOW_OUT)/final.gds views eco eco-views eco12 eco12-views
 	@mkdir -p $(CHECKS_OUT) $(ECO_CHECKS_OUT) $(ECO12_CHECKS_OUT)
 	-CHECKS_OUT=$(CHECKS_OUT) checks/own_checks.sh $(ROUTED_CHECKS); echo $$? > $(CHECKS_OUT)/own_checks.status
@@ -62,8 +63,8 @@ signoff: $(FLOW_OUT)/final.gds views eco eco-views eco12 eco12-views
 	-( signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS_1_0) > $(CHECKS_OUT)/signoff.log 2>&1; \
 	  echo $$? > $(CHECKS_OUT)/signoff.status ) & \
 	( signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS_1_1) > $(ECO_CHECKS_OUT)/signoff.log 2>&1; \
-	  echo $$? > $(ECO_CHECKS_OUT)/signoff.status ) & \
-	( signoff run $(ECO12_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS_1_2) > $(ECO12_CHECKS_OUT)/signoff.log 2>&1; \
+	  echo $$? > $(ECO_CHECKS_OUT)/signoff.status; \
+	  signoff run $(ECO12_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS_1_2) > $(ECO12_CHECKS_OUT)/signoff.log 2>&1; \
 	  echo $$? > $(ECO12_CHECKS_OUT)/signoff.status ) & \
 	wait; cat $(CHECKS_OUT)/signoff.log $(ECO_CHECKS_OUT)/signoff.log $(ECO12_CHECKS_OUT)/signoff.log
 	@failed=0; \
