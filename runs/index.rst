@@ -161,3 +161,12 @@ routing and detailed routing. Area is the standard-cell area from the placement 
      - 
      - 0
      - 15,597
+   * - r17
+     - make signoff of releases 1.0, 1.1 and 1.2 with --release on r16's build (commit c95afc6), then the release run of release 1.2 on commit ced2dd2 (runs/r17.rst)
+     - Own checks 8 of 8 for each release; SIGNOFF PASS for 1.0 and 1.1; 1.2's run in the make stopped by the kernel for want of memory; 1.2's own release run passed 17 checks and was stopped by the end of the session before its verdict
+     - +10.1
+     - 0
+     - +10.6 (FF)
+     - 
+     - 0
+     - 15,597

@@ -197,4 +197,4 @@ beside it; the committed configuration lists them, and the views' own check pass
 SS, hold +15.2 / +11.5 / +10.6 ps at SS / TT / FF, port skew 38.6 ps, clock-pin slew 46.4 ps, IR drop 2.00%, power
 155.3 mW, 0 router and 0 DRC violations, cells added, removed, resized and moved 0, 25 nets rerouted, both new
 interrupt latencies 1. The `--release` run on the commit that carries the record has not been made, so release 1.2
-is not released.
+is not released. r17 started that run, and the end of its session stopped it before the verdict (runs/r17.rst).
