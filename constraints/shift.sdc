@@ -40,7 +40,7 @@ set axi_outside [at_mean_arrival axi_clk]
 set axi_in [get_ports {axil_awaddr[*] axil_awvalid axil_wdata[*] axil_wstrb[*] axil_wvalid axil_bready
   axil_araddr[*] axil_arvalid axil_rready axi_rst_n}]
 set axi_out [get_ports {axil_awready axil_wready axil_bresp[*] axil_bvalid axil_arready axil_rdata[*]
-  axil_rresp[*] axil_rvalid}]
+  axil_rresp[*] axil_rvalid axil_irq}]
 set_input_delay {*}$axi_outside -max 3000 $axi_in
 set_input_delay {*}$axi_outside -min 0 $axi_in
 set_output_delay {*}$axi_outside -max 3000 $axi_out

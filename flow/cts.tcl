@@ -12,6 +12,11 @@ set reports $out/reports
 source flow/report.tcl
 source flow/netnames.tcl
 
+# Add the spare cell clusters, kept out of the scan chains, and legalize them
+source flow/spares.tcl
+detailed_placement
+check_placement -verbose
+
 # Estimate clock wires on M5, where the tree runs, not with the platform's average of 51 ohm/um
 set_wire_rc -clock -layer M5
 

@@ -22,6 +22,19 @@ check_placement -verbose
 rename_shadowed_nets final
 set block [ord::get_db_block]
 
+# List the spare cells where they stand, for a later metal-only change
+set dbu [$block getDbUnitsPerMicron]
+set file [open $reports/spares.txt w]
+puts $file "# Written by flow/final.tcl: spare cells of the final database (locations in um, lower left)"
+puts $file [format "%-8s %-20s %-16s %10s %10s %s" cluster cell instance x y orient]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  if {![regexp {^(spare_\d+)_} [$inst getName] -> cluster]} continue
+  lassign [$inst getLocation] x y
+  puts $file [format "%-8s %-20s %-16s %10.3f %10.3f %s" $cluster [[$inst getMaster] getName] [$inst getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getOrient]]
+}
+close $file
+
 # Write the database, DEF and netlist ahead of extraction, which drops the router's patches
 write_db $out/final.odb
 write_def $out/final.def

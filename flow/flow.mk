@@ -81,7 +81,7 @@ scan_VALUES := FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(FLOW_THREADS)
 scan_AFTER := place
 scan_OUTPUTS := $(FLOW_OUT)/scan.odb
 
-cts_FILES := flow/cts.tcl flow/clock_report.tcl flow/report.tcl flow/netnames.tcl flow/kit.tcl $(FUNC_SDC)
+cts_FILES := flow/cts.tcl flow/spares.tcl flow/clock_report.tcl flow/report.tcl flow/netnames.tcl flow/kit.tcl $(FUNC_SDC)
 cts_VALUES := FLOW_HOME=$(FLOW_HOME) ROUTE_THREADS=$(ROUTE_THREADS)
 cts_AFTER := scan
 cts_OUTPUTS := $(FLOW_OUT)/cts.odb

@@ -30,7 +30,7 @@ set south_west_pins [concat \
   [bus axil_araddr 8] axil_arvalid axil_arready \
   [bus axil_rdata 32] [bus axil_rresp 2] axil_rvalid axil_rready \
   axi_clk]
-set south_east_pins [concat core_clk core_rst_n [bus scan_out 16]]
+set south_east_pins [concat core_clk core_rst_n [bus scan_out 16] axil_irq]
 set pitch 0.288
 place_pin_row south M5 [expr {$centre_x - [llength $south_west_pins] * $pitch}] $pitch $south_west_pins
 place_pin_row south M5 $centre_x $pitch $south_east_pins

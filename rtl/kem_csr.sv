@@ -22,6 +22,7 @@ module kem_csr #(
   output logic [1:0]  axil_rresp,
   output logic        axil_rvalid,
   input  logic        axil_rready,
+  output logic        axil_irq,
   input  logic        core_in_reset,
   input  logic        busy,
   input  logic        done,
@@ -45,6 +46,7 @@ module kem_csr #(
   localparam logic [5:0]  REG_ERROR   = 6'h02;
   localparam logic [5:0]  REG_CYCLES  = 6'h03;
   localparam logic [5:0]  REG_PARAMS  = 6'h04;
+  localparam logic [5:0]  REG_INT_ENABLE = 6'h05;
   localparam logic [15:0] N_BITS      = 16'd17669;
 
   typedef enum logic [1:0] {
@@ -74,6 +76,8 @@ module kem_csr #(
   logic         write_strobe;
   logic [2:0]   write_bits;
   logic         write_control;
+  logic         write_int_enable;
+  logic [2:0]   int_enable;
   logic         respond;
   logic [1:0]   respond_code;
   logic [31:0]  read_value;
@@ -149,7 +153,8 @@ module kem_csr #(
     end
   end
 
-  assign write_control = (write_reg == REG_CONTROL) & write_strobe;
+  assign write_control    = (write_reg == REG_CONTROL) & write_strobe;
+  assign write_int_enable = (write_reg == REG_INT_ENABLE) & write_strobe;
 
   // Pass CONTROL writes to the core
   always_comb begin
@@ -167,12 +172,13 @@ module kem_csr #(
         end
       end
       W_REQUEST: begin
-        if (core_in_reset) begin
-          respond      = 1'b1;
-          respond_code = RESP_SLVERR;
-        end else if (cmd_req && cmd_ack) begin
+        // Take a decision before a core reset, which can arrive in the same cycle as the acknowledge
+        if (cmd_req && cmd_ack) begin
           respond      = 1'b1;
           respond_code = cmd_ok ? RESP_OKAY : RESP_SLVERR;
+        end else if (core_in_reset) begin
+          respond      = 1'b1;
+          respond_code = RESP_SLVERR;
         end
       end
       default: begin
@@ -217,6 +223,25 @@ module kem_csr #(
     end
   end
 
+  // Take INT_ENABLE writes with their response
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      int_enable <= 3'd0;
+    end else if ((write_state == W_COLLECT) && respond && write_int_enable) begin
+      int_enable <= write_bits[2:0];
+    end
+  end
+
+  // Raise the interrupt
+  // DONE, ERROR and WAIT_INDEX are core_clk registers, sampled here as a synchronous path like the STATUS reads.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      axil_irq <= 1'b0;
+    end else begin
+      axil_irq <= (done & int_enable[0]) | ((|error) & int_enable[1]) | (wait_index & int_enable[2]);
+    end
+  end
+
   // Answer the write
   // bready feeds the valid register directly so that one response is never sent twice.
   always_ff @(posedge clk) begin
@@ -244,6 +269,7 @@ module kem_csr #(
       REG_ERROR:   read_value = {28'd0, error};
       REG_CYCLES:  read_value = cycles;
       REG_PARAMS:  read_value = {N_BITS, 8'd0, 8'(LANES)};
+      REG_INT_ENABLE: read_value = {29'd0, int_enable};
       default:     read_value = 32'd0;
     endcase
   end

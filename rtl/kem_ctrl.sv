@@ -4,6 +4,7 @@ module kem_ctrl #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   csr_in_reset,
   input  logic                   cmd_req,
   input  logic                   cmd_start,
   input  logic                   cmd_clear_done,
@@ -192,7 +193,8 @@ module kem_ctrl #(
     end else begin
       case (command_state)
         C_IDLE: begin
-          if (cmd_req) begin
+          // Ignore the request while the register file is in reset, since after power-up it holds any value
+          if (cmd_req && !csr_in_reset) begin
             command_state       <= C_HOLD;
             command_start       <= cmd_start;
             command_clear_done  <= cmd_clear_done;

@@ -38,6 +38,7 @@ module tiber_kem #(
   output logic [1:0]   axil_rresp,
   output logic         axil_rvalid,
   input  logic         axil_rready,
+  output logic         axil_irq,
   input  logic [255:0] ft_in_data,
   input  logic [7:0]   ft_in_tag,
   input  logic         ft_in_valid,
@@ -247,6 +248,7 @@ module tiber_kem #(
   ) u_ctrl (
     .clk                (core_clk),
     .rst_n              (rst_ctrl_n),
+    .csr_in_reset       (~rst_csr_n),
     .cmd_req            (cmd_req),
     .cmd_start          (cmd_start),
     .cmd_clear_done     (cmd_clear_done),
@@ -331,6 +333,7 @@ module tiber_kem #(
     .axil_rresp      (axil_rresp),
     .axil_rvalid     (axil_rvalid),
     .axil_rready     (axil_rready),
+    .axil_irq        (axil_irq),
     .core_in_reset   (~rst_ctrl_n),
     .busy            (busy),
     .done            (done),

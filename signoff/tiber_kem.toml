@@ -54,13 +54,39 @@ names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]",
   "axil_wdata[17]", "axil_wdata[18]", "axil_wdata[19]", "axil_wdata[20]", "axil_wdata[21]", "axil_wdata[22]",
   "axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]",
   "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]", "axil_wstrb[1]", "axil_wstrb[2]", "axil_wstrb[3]"]
-reason = "address bits 1:0 are ignored; CONTROL, the only writable register, has fields in wdata[2:0] and takes wstrb[0] alone"
+reason = "address bits 1:0 are ignored; the writable registers CONTROL and INT_ENABLE both have their fields in wdata[2:0] and take wstrb[0] alone"
 
 # response codes that never occur
 [[allow]]
 what = "constant_output"
 names = ["axil_bresp[0]", "axil_rresp[0]", "axil_rresp[1]"]
 reason = "writes answer OKAY or SLVERR, so bresp[0] is always 0, and every read answers OKAY"
+
+# the interrupt's latencies, in axi_clk cycles, as the specification states them
+[[goal]]
+figure = "bench_irq_set_cycles"
+min = 1
+max = 1
+
+[[goal]]
+figure = "bench_irq_clear_cycles"
+min = 0
+max = 0
+
+[[goal]]
+figure = "bench_irq_enable_cycles"
+min = 1
+max = 1
+
+[[goal]]
+figure = "bench_irq_wait_set_cycles"
+min = 1
+max = 1
+
+[[goal]]
+figure = "bench_irq_wait_clear_cycles"
+min = 1
+max = 1
 
 # Bad inputs for the project's own checks. Each build step overwrites a database or netlist in the
 # copy of the project that sign-off makes, and make -o keeps make from rebuilding that file there.
