@@ -95,7 +95,7 @@ of core_clk with its rising edges on every other rising edge of core_clk.
    * - axil_irq
      - out
      - 1
-     - Interrupt, active high, on axi_clk (release 1.1, see Interrupt)
+     - Interrupt, active high, on axi_clk (see Interrupt)
    * - ft_in_data, ft_in_tag, ft_in_valid
      - in
      - 256, 8, 1
@@ -182,13 +182,12 @@ In beat 138 of h, s and u only bits 4:0 are used. Bits 127:5 are ignored and sto
 which slots 66 to 71 are padding.
 
 ld_tready is 1 at one beat a cycle for h, s, u and v. A y beat is written as two idx words, so y is taken at one
-beat every two cycles after its first two beats, and each of the first two beats after a y vector can wait one
-cycle. The load
-port holds up to two beats in its input registers.
+beat every two cycles after its first two beats. A beat that ends a y vector by its ld_tdest is taken at y's rate,
+and each of the two beats after it can wait one cycle. The load port holds up to two beats in its input registers.
 
 ld_tready is 0 while the core is in reset (see Resets), for two cycles while a START write is decided, and from
-START accepted until two cycles after the match beat has been taken. The stored operands therefore cannot change
-during a decapsulation.
+START accepted until the match beat has been taken, so the stored operands cannot change during a decapsulation. It
+is 1 again at edge M + 3, where M is the edge at which the match beat is taken.
 
 The tdest of the first beat names the vector, and the first beat clears that vector's VALID bit. Vectors must not
 interleave. The vector becomes
@@ -197,12 +196,18 @@ range. The load port checks framing as follows, and each failure sets ERROR.LOAD
 
 * ld_tlast before the last beat ends the vector there. The vector stays invalid and the next beat starts a new
   vector.
-* No ld_tlast on the last beat leaves the vector invalid. The following beats are dropped up to and including the
-  next beat with ld_tlast.
+* No ld_tlast on the last beat leaves the vector invalid. The following beats are dropped, whatever their tdest, up
+  to and including the next beat with ld_tlast.
 * A beat whose ld_tdest differs from the first beat's ends the open vector as invalid, and starts a new vector.
-* A vector with an illegal ld_tdest is dropped up to and including its beat with ld_tlast.
+* A vector with an illegal ld_tdest is dropped, whatever the tdest of its later beats, up to and including its beat
+  with ld_tlast.
 
 A y with a position out of range stays invalid and sets ERROR.LOAD_RANGE, from the beat that carries the position.
+Positions are checked only in beats that are written. A discarded or dropped beat sets no range error.
+
+A VALID bit changes at the first or second core_clk edge after the beat that changes it is taken, and LOAD_FRAME and
+LOAD_RANGE are set at the second or third. The later edge applies only when a y beat was taken at one of the two
+edges before.
 The VALID bits survive a decapsulation, so START can be repeated on the same vectors. After a core reset the load
 port counts beats from zero, so the first beat after reset starts a vector.
 
@@ -273,14 +278,18 @@ A vector counts as received at its beat with idx_tlast or at its 19th beat, whic
 sets ERROR.INDEX_FRAME, in these cases:
 
 * idx_tlast before beat 19. The vector ends there and counts as received.
-* No idx_tlast on beat 19. The beats that follow are dropped up to and including the next beat with idx_tlast.
+* No idx_tlast on beat 19. The beats that follow are dropped, whatever their tdest, up to and including the next
+  beat with idx_tlast.
 * A beat whose idx_tdest differs from the first beat's. The vector ends as received and bad, and that beat starts
   a new vector.
-* A beat whose idx_tdest names a vector already received in this WAIT. Each such beat is discarded on its own, so
-  a good vector that follows is never lost.
-* A vector with idx_tdest 3. It is dropped up to and including its beat with idx_tlast.
+* A beat whose idx_tdest names a vector already received in this WAIT. If another vector is open, the beat first
+  ends it as received and bad. Each such beat is discarded on its own, so a good vector that follows is never lost.
+* A vector with idx_tdest 3. It is dropped, whatever the tdest of its later beats, up to and including its beat with
+  idx_tlast.
 
-A position out of range sets ERROR.INDEX_RANGE. A bad vector or an out-of-range position forces the match bit to 0.
+A position out of range sets ERROR.INDEX_RANGE. Positions are checked only in beats that are written. A discarded
+or dropped beat sets no range error. INDEX_FRAME and INDEX_RANGE are set at the second core_clk edge after the index
+beat that causes them is taken. A bad vector or an out-of-range position forces the match bit to 0.
 The schedule does not change: an out-of-range or missing slot is treated as padding in the arithmetic. After a core
 reset the index port counts beats from zero.
 
@@ -320,9 +329,9 @@ The register file is an AXI4-Lite slave on axi_clk with an 8-bit byte address an
    * - 0x0C
      - CYCLES
      - R
-     - Core cycles of the last decapsulation: from the cycle BUSY rises to the cycle the match beat becomes
-       valid, less the cycles from the m' transfer to the last index transfer. Written one cycle after the match
-       beat becomes valid
+     - Core cycles of the last decapsulation, V - B - (X - P), where BUSY rises at edge B, res_tvalid rises
+       for the match beat at edge V, the m' beat is taken at edge P and the index beat that completes the third
+       vector at edge X. Written one cycle after the match beat becomes valid
    * - 0x10
      - PARAMS
      - R
@@ -330,17 +339,25 @@ The register file is an AXI4-Lite slave on axi_clk with an 8-bit byte address an
    * - 0x14
      - INT_ENABLE
      - R/W
-     - 0 DONE, 1 ERROR (release 1.1), 2 WAIT_INDEX (release 1.2). See Interrupt
+     - 0 DONE, 1 ERROR, 2 WAIT_INDEX. See Interrupt
 
-Address bits 1:0 are ignored, and bits not listed read as 0. Reads of other offsets return 0 with OKAY. Writes to offsets other than CONTROL are
-ignored with OKAY, and so is a CONTROL write with wstrb[0] at 0, also while the core is in reset.
+Address bits 1:0 are ignored, and bits not listed read as 0. Reads of other offsets return 0 with OKAY. Writes to
+offsets other than CONTROL are ignored with OKAY, and so is a CONTROL write with wstrb[0] at 0, also while the core
+is in reset.
 
-A CONTROL write is passed to the core, which decides it in one core cycle:
+A CONTROL write is passed to the core. The core decides a CONTROL write at the ninth core_clk edge after its
+handshake (the later of AW and W), and BUSY rises at that edge for an accepted START. bvalid rises at the next
+axi_clk edge. A CONTROL write refused for a core reset is answered at the first axi_clk edge, from the second after
+its handshake, at which the core is in reset. Other writes are answered at the second axi_clk edge after their
+handshake, and a read at the first, with the values that the registers hold just before that edge. The core decides
+as follows:
 
-* While the core is in reset, the write gets SLVERR and has no effect.
-* START is accepted when the engine is not BUSY, all five VALID bits are 1, no vector is partly loaded and no load
-  beat is held in the load port or taken in the cycle of the decision. Otherwise the write gets SLVERR and has no
-  effect, its CLEAR bits included.
+* The write gets SLVERR and has no effect if the core's flip-flops are in reset (edges E + 2 to R + 1) at an axi_clk
+  edge from the second after its handshake until the core has decided it. A write taken in the last cycles of a core
+  reset is therefore decided once the core runs again.
+* START is accepted when the engine is not BUSY, all five VALID bits are 1, no vector is partly loaded or being
+  dropped up to its ld_tlast, and no load beat is held in the load port or taken in the cycle of the decision.
+  Otherwise the write gets SLVERR and has no effect, its CLEAR bits included.
 * An accepted START clears DONE and MATCH and applies any CLEAR bits of the same write. The write gets OKAY.
 * CLEAR_DONE clears DONE and MATCH, and CLEAR_ERROR clears every ERROR bit. An event in the same cycle as a clear
   wins. A write with only CLEAR bits, or with bits 2:0 at 0, gets OKAY.
@@ -349,8 +366,8 @@ The response of a CONTROL write comes after its effect is visible in STATUS. DON
 core, so a reset of the register file alone does not change them. They are cleared only by CONTROL or by a core
 reset.
 
-BUSY and ld_tready return two cycles after the match beat has been taken. WAIT_INDEX is 1 from the cycle after the
-m' beat is taken until all three index vectors have been received.
+ld_tready is 1 again at edge M + 3, where M is the edge at which the match beat is taken. WAIT_INDEX is 1 from the
+cycle after the m' beat is taken until all three index vectors have been received.
 
 The register file handles one write and one read at a time. A read and a write can be accepted in the same cycle,
 and the order between them is free: the read may return the value from before or after the write.
@@ -377,7 +394,8 @@ reset.
      - Clears
    * - core_rst_n
      - 2 core_clk cycles
-     - The engine, all VALID bits, BUSY, DONE, MATCH, ERROR, the index received flags and the stream interfaces
+     - The engine, all VALID bits, BUSY, DONE, MATCH, ERROR, CYCLES, the index received flags and the stream
+       interfaces
    * - axi_rst_n
      - 2 axi_clk cycles
      - The register file only
@@ -387,37 +405,34 @@ gate latch is open in the low phase, and the gated clock pulses at the next edge
 handshake registers leave reset one edge ahead of the logic behind them, so each reset must last two cycles of its
 clock: the logic is then cleared at the edge where the handshake registers restart. The core reset also needs the
 two cycles so that the register file, on axi_clk, sees CORE_RESET at one of its edges and answers a pending CONTROL
-write with SLVERR. A core reset alone aborts a decapsulation. The memories keep their contents, but all
-five vectors become invalid and must be loaded again. STATUS.CORE_RESET is 1 while the
-register file sees the core in reset.
+write that the core has not decided with SLVERR. A CONTROL write decided at or before edge E + 1 gets its normal
+response, even though STATUS.CORE_RESET may already read 1 at that response. A core reset alone aborts a
+decapsulation. The memories keep their contents, but all five vectors become invalid and must be loaded again.
+STATUS.CORE_RESET is 1 at edges E + 2 to R + 1 of core_rst_n.
 
 A register-file reset alone drops any transaction in progress without a response, and holds the AXI4-Lite ready
 signals at 0. It never changes DONE, MATCH or ERROR. A CONTROL write that reached the core before the reset can
 still take effect, without a response.
 
+After power-up every flip-flop holds any value until its reset clears it. The core takes no CONTROL write while the
+register file is in reset, so that it never decides a command from the register file's power-up state. This holds
+when axi_rst_n is first sampled low no later than the last core_clk edge at which core_rst_n is sampled low
+(R - 1), which a reset controller meets when it asserts both resets from power-on with axi_clk running. Both resets
+must have been applied before the first AXI4-Lite access.
+
 The feedthrough has no reset.
 
-Interrupt (releases 1.1 and 1.2)
---------------------------------
+Interrupt
+---------
 
-Release 1.1 adds the output axil_irq and the register INT_ENABLE, so that the processor can wait for the engine
-without polling STATUS. Nothing else changes: the other ports, offsets and fields, the decapsulation cycles and the
-constant-time schedule are those of release 1.0.
-
-Release 1.2 adds STATUS.WAIT_INDEX as a third source, so that the processor can also wait for the engine's request
-for the index vectors. Again nothing else changes. The ports, the other offsets and fields, the decapsulation
-cycles, the 7-cycle and 2-cycle latencies, the constant-time schedule and the latencies of DONE and ERROR are those
-of release 1.1.
-
-axil_irq is a level, active high, driven from a register on axi_clk. It is 1 while STATUS.DONE is 1 and
-INT_ENABLE.DONE is 1, or while any ERROR bit is 1 and INT_ENABLE.ERROR is 1. From release 1.2 it is also 1 while
-STATUS.WAIT_INDEX is 1 and INT_ENABLE.WAIT_INDEX is 1. It belongs to the AXI4-Lite port and has the same output
-budget.
+axil_irq lets the processor wait for the engine without polling STATUS. It is a level, active high, driven from a
+register on axi_clk. It is 1 while STATUS.DONE is 1 and INT_ENABLE.DONE is 1, while any ERROR bit is 1 and
+INT_ENABLE.ERROR is 1, or while STATUS.WAIT_INDEX is 1 and INT_ENABLE.WAIT_INDEX is 1. It belongs to the AXI4-Lite
+port and has the same output budget.
 
 INT_ENABLE (offset 0x14) is read and written like any register. A write takes wdata[2:0] when wstrb[0] is 1, gets
-OKAY, also while the core is in reset, and is ignored with OKAY when wstrb[0] is 0. Bits 31:3 read as 0. In release
-1.1 a write takes wdata[1:0] and bits 31:2 read as 0. Writes to offsets other than CONTROL and INT_ENABLE are
-ignored with OKAY.
+OKAY, also while the core is in reset, and is ignored with OKAY when wstrb[0] is 0. Bits 31:3 read as 0. Writes to
+offsets other than CONTROL and INT_ENABLE are ignored with OKAY.
 
 axil_irq follows its sources with the latencies below, in axi_clk cycles. A source that stays 1 keeps axil_irq at 1
 whatever happens to the others.
@@ -438,17 +453,16 @@ whatever happens to the others.
    * - INT_ENABLE write
      - 1 (rise or fall)
      - The axi_clk edge at which the write's bvalid rises
-   * - WAIT_INDEX set, with INT_ENABLE.WAIT_INDEX at 1 (release 1.2)
+   * - WAIT_INDEX set, with INT_ENABLE.WAIT_INDEX at 1
      - 1 (rise)
      - The axi_clk edge at or before the core_clk edge that sets WAIT_INDEX
-   * - WAIT_INDEX cleared by the last index vector or by a core reset, with INT_ENABLE.WAIT_INDEX at 1 (release 1.2)
+   * - WAIT_INDEX cleared by the last index vector or by a core reset, with INT_ENABLE.WAIT_INDEX at 1
      - 1 (fall)
      - The axi_clk edge at or before the core_clk edge that clears WAIT_INDEX
 
 In other words, axil_irq rises at the first axi_clk edge after the core_clk edge that sets DONE or an ERROR bit.
-DONE is set at the core_clk edge after the match beat is taken. LOAD_FRAME and LOAD_RANGE are set at the second
-core_clk edge after the load beat that causes them is taken, when no other load beat was taken at the two edges
-before it.
+DONE and MATCH are set, and BUSY falls, at the core_clk edge after the match beat is taken. The Load port and Index
+port sections give the edges at which the ERROR bits are set.
 
 A clearing CONTROL write drops axil_irq at the same edge at which its response becomes valid, because the
 response comes after the clear is visible in STATUS. An event in the same core cycle as a clear wins, so a
@@ -474,6 +488,6 @@ it until an enable bit is written again. DONE, MATCH and ERROR are kept. A core 
 ERROR from core_clk edge E + 2, and axil_irq falls at the first axi_clk edge after that. INT_ENABLE is kept, so
 axil_irq rises again on the next enabled event.
 
-In release 1.2 a register-file reset alone in WAIT clears all three INT_ENABLE bits and axil_irq, while WAIT_INDEX
-stays 1 and the engine goes on waiting for its index vectors. A core reset alone in WAIT clears WAIT_INDEX from
-core_clk edge E + 2, like DONE and ERROR, and aborts the decapsulation as in release 1.0.
+A register-file reset alone in WAIT clears all three INT_ENABLE bits and axil_irq, while WAIT_INDEX stays 1 and the
+engine goes on waiting for its index vectors. A core reset alone in WAIT clears WAIT_INDEX from core_clk edge E + 2,
+like DONE and ERROR, and aborts the decapsulation.
