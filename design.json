@@ -41,16 +41,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=errors",
-      "+test=tamper",
-      "+test=padding",
-      "+test=range",
-      "+test=framing",
-      "+test=ports",
-      "+test=resets",
-      "+test=phases",
-      "+test=csr"
+      "+test=workload +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=errors +verilator+rand+reset+2 +verilator+seed+86",
+      "+test=tamper +verilator+rand+reset+2 +verilator+seed+138",
+      "+test=padding +verilator+rand+reset+2 +verilator+seed+155",
+      "+test=range +verilator+rand+reset+2 +verilator+seed+176",
+      "+test=framing +verilator+rand+reset+2 +verilator+seed+239",
+      "+test=ports +verilator+rand+reset+2 +verilator+seed+264",
+      "+test=resets +verilator+rand+reset+1",
+      "+test=phases +verilator+rand+reset+1",
+      "+test=csr +verilator+rand+reset+2 +verilator+seed+265",
+      "+test=irq +verilator+rand+reset+2 +verilator+seed+266",
+      "+test=irq_wait +verilator+rand+reset+2 +verilator+seed+269"
     ]
   },
   "spec": "doc/interface.rst",

@@ -3,14 +3,15 @@
 set -u -o pipefail
 
 rtl_dir=${RTL_DIR:-rtl}
+checks_dir=${CHECKS_DIR:-checks}
 out=${CHECKS_OUT:-build/checks}
 mkdir -p "$out"
 
 # Compile the RTL with the check models
 echo "four-state: compiling $rtl_dir/*.sv with Icarus Verilog"
 if ! iverilog -g2012 -s four_state_tb -o "$out/four_state.vvp" \
-    "$rtl_dir"/*.sv checks/four_state_tb.sv \
-    checks/fakeram_256x128.v checks/fakeram_256x64.v checks/ICGx1_ASAP7_75t_L.v \
+    "$rtl_dir"/*.sv "$checks_dir"/four_state_tb.sv \
+    "$checks_dir"/fakeram_256x128.v "$checks_dir"/fakeram_256x64.v "$checks_dir"/ICGx1_ASAP7_75t_L.v \
     > "$out/four_state_compile.log" 2>&1; then
   grep -v sorry "$out/four_state_compile.log" | head -20
   echo "FAIL four-state: the bench does not compile"

@@ -44,6 +44,7 @@ module four_state_tb;
   logic [1:0]   axil_rresp;
   logic         axil_rvalid;
   logic         axil_rready;
+  logic         axil_irq;
   logic [255:0] ft_in_data;
   logic [7:0]   ft_in_tag;
   logic         ft_in_valid;
@@ -89,7 +90,7 @@ module four_state_tb;
     axi_edge <= axi_edge + 1;
 
   // Output checks, one per control output
-  localparam int OUTPUTS = 13;
+  localparam int OUTPUTS = 14;
   string  output_name [OUTPUTS];
   integer unknown_count [OUTPUTS];
   integer first_bad_edge [OUTPUTS];
@@ -101,7 +102,7 @@ module four_state_tb;
   initial begin
     output_name = '{"ld_tready", "idx_tready", "res_tvalid", "res_tuser", "res_tlast", "res_tdata",
                     "axil_awready", "axil_wready", "axil_bvalid", "axil_arready", "axil_rvalid",
-                    "ft_out_valid", "scan_out"};
+                    "ft_out_valid", "scan_out", "axil_irq"};
     for (int i = 0; i < OUTPUTS; i++) begin
       unknown_count[i] = 0;
       first_bad_edge[i] = -1;
@@ -135,6 +136,7 @@ module four_state_tb;
     judge(10, axi_check, $isunknown(axil_rvalid));
     judge(11, feedthrough_check, $isunknown(ft_out_valid));
     judge(12, core_check, $isunknown(scan_out));
+    judge(13, axi_check, $isunknown(axil_irq));
   end
 
   // Count the outputs that are unknown now
@@ -143,7 +145,7 @@ module four_state_tb;
     unknown = {$isunknown(ld_tready), $isunknown(idx_tready), $isunknown(res_tvalid), $isunknown(res_tuser),
                $isunknown(res_tlast), $isunknown(res_tdata), $isunknown(axil_awready), $isunknown(axil_wready),
                $isunknown(axil_bvalid), $isunknown(axil_arready), $isunknown(axil_rvalid),
-               $isunknown(ft_out_valid), $isunknown(scan_out)};
+               $isunknown(ft_out_valid), $isunknown(scan_out), $isunknown(axil_irq)};
     return $countones(unknown);
   endfunction
 
@@ -178,6 +180,57 @@ module four_state_tb;
   integer axi_entry_edge;
   integer passed = 0;
   integer failed = 0;
+
+  // Write INT_ENABLE with the given bits and every other data bit unknown, and check the response
+  task automatic write_int_enable(input logic [2:0] bits);
+    logic address_done;
+    logic data_done;
+    logic answered;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    answered = 1'b0;
+    @(negedge core_clk);
+    axil_awaddr = 8'h14;
+    axil_wdata = {29'bx, bits};
+    axil_wstrb = 4'b0001;
+    axil_awvalid = 1'b1;
+    axil_wvalid = 1'b1;
+
+    // Hold each channel until its ready is seen at an axi_clk edge
+    for (int i = 0; i < 16 && !(address_done && data_done); i++) begin
+      @(posedge axi_clk);
+      if (axil_awvalid && axil_awready === 1'b1)
+        address_done = 1'b1;
+      if (axil_wvalid && axil_wready === 1'b1)
+        data_done = 1'b1;
+      @(negedge core_clk);
+      if (address_done)
+        axil_awvalid = 1'b0;
+      if (data_done)
+        axil_wvalid = 1'b0;
+    end
+    axil_awvalid = 1'b0;
+    axil_wvalid = 1'b0;
+
+    // Take the response, bready being held at 1
+    for (int i = 0; i < 16 && address_done && data_done && !answered; i++) begin
+      @(posedge axi_clk);
+      if (axil_bvalid === 1'b1) begin
+        answered = 1'b1;
+        if (axil_bresp === 2'b00) begin
+          $display("PASS %-13s write of %03b answered OKAY", "INT_ENABLE", bits);
+          passed++;
+        end else begin
+          $display("FAIL %-13s write of %03b answered %b", "INT_ENABLE", bits, axil_bresp);
+          failed++;
+        end
+      end
+    end
+    if (!answered) begin
+      $display("FAIL %-13s write of %03b not answered", "INT_ENABLE", bits);
+      failed++;
+    end
+  endtask
 
   initial begin
     void'($value$plusargs("core_reset_cycles=%d", core_reset_cycles));
@@ -230,6 +283,11 @@ module four_state_tb;
         $display("four-state: checking AXI4-Lite outputs from axi edge %0d", axi_edge);
       end
     join
+    repeat (check_cycles) @(negedge core_clk);
+
+    // Enable DONE, ERROR and WAIT_INDEX, so that axil_irq depends on all three, and check again
+    $display("four-state: enabling every interrupt source after core edge %0d", core_edge);
+    write_int_enable(3'b111);
     repeat (check_cycles) @(negedge core_clk);
     @(posedge core_clk);
 

@@ -37,6 +37,7 @@ module tiber_kem_tb;
   localparam logic [7:0] REG_ERROR = 8'h08;
   localparam logic [7:0] REG_CYCLES = 8'h0C;
   localparam logic [7:0] REG_PARAMS = 8'h10;
+  localparam logic [7:0] REG_INT_ENABLE = 8'h14;
   localparam logic [31:0] STATUS_FIELDS = 32'h0000_1F1F;
   localparam logic [31:0] CMD_START = 32'h1;
   localparam logic [31:0] CMD_CLEAR_DONE = 32'h2;
@@ -74,8 +75,8 @@ module tiber_kem_tb;
   // Ports
   logic core_clk = 1'b0;
   logic axi_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic axi_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic axi_rst_n = 1'b1;
   logic [127:0] ld_tdata = '0;
   logic [2:0] ld_tdest = '0;
   logic ld_tlast = 1'b0;
@@ -108,6 +109,7 @@ module tiber_kem_tb;
   logic [1:0] axil_rresp;
   logic axil_rvalid;
   logic axil_rready = 1'b0;
+  logic axil_irq;
   logic [255:0] ft_in_data = '0;
   logic [7:0] ft_in_tag = '0;
   logic ft_in_valid = 1'b0;
@@ -155,6 +157,7 @@ module tiber_kem_tb;
     .axil_rresp(axil_rresp),
     .axil_rvalid(axil_rvalid),
     .axil_rready(axil_rready),
+    .axil_irq(axil_irq),
     .ft_in_data(ft_in_data),
     .ft_in_tag(ft_in_tag),
     .ft_in_valid(ft_in_valid),
@@ -705,6 +708,7 @@ module tiber_kem_tb;
     core_reset_2 = core_reset_1;
     core_reset_1 = core_rst_n;
     core_reset_samples++;
+    irq_monitor(edge_number);
   endtask
 
   // AXI response bookkeeping
@@ -1282,6 +1286,100 @@ module tiber_kem_tb;
     axi_rst_n = 1'b1;
     core_rst_n = 1'b1;
     wait_cycles(8);
+  endtask
+
+  // Power-up with both resets at their minimum lengths and the core reset ending first. The
+  // register file still holds its power-up values when the core leaves reset, and the sequencer
+  // must not take them for a CONTROL write. Each run starts from all ones or from a seed whose
+  // random start leaves a CONTROL request there (see the plusargs). Verilator draws each value
+  // from the seed and the flip-flop's name, so renamed register-file flip-flops need new seeds.
+  localparam longint POWER_UP_CORE_LOW = 1;
+  localparam longint POWER_UP_AXI_LOW = 2;
+  localparam int POWER_UP_WATCH = 40;
+
+  task automatic power_up_body();
+    longint core_release;
+    longint axi_release;
+    longint low_edge;
+    int low_edges;
+    int reads;
+    bit watching;
+    logic [31:0] status;
+    logic [31:0] error;
+    core_release = POWER_UP_CORE_LOW + CORE_RESET_CYCLES;
+    axi_release = POWER_UP_AXI_LOW + 2 * AXI_RESET_CYCLES;
+    if (kem_tb_pkg::core_edge > POWER_UP_CORE_LOW) begin
+      fail($sformatf("bench error: power-up sequence started at edge %0d", kem_tb_pkg::core_edge));
+    end
+    progress($sformatf("power-up: core_rst_n low at edges %0d to %0d, axi_rst_n low at axi_clk edges %0d to %0d",
+                       POWER_UP_CORE_LOW, core_release - 1, POWER_UP_AXI_LOW, axi_release - 2));
+    low_edge = -1;
+    low_edges = 0;
+    reads = 0;
+    watching = 1'b1;
+    fork
+      // Drive both resets
+      begin
+        while (kem_tb_pkg::core_edge <= axi_release) begin
+          core_rst_n = !(kem_tb_pkg::core_edge >= POWER_UP_CORE_LOW && kem_tb_pkg::core_edge < core_release);
+          axi_rst_n = !(kem_tb_pkg::core_edge >= POWER_UP_AXI_LOW && kem_tb_pkg::core_edge < axi_release);
+          @(negedge core_clk);
+        end
+      end
+
+      // Check ld_tready from the second edge after the core release
+      begin
+        while (kem_tb_pkg::core_edge < core_release + 2) begin
+          @(negedge core_clk);
+        end
+        repeat (POWER_UP_WATCH) begin
+          @(posedge core_clk);
+          if (ld_tready !== 1'b1) begin
+            if (low_edge < 0) begin
+              low_edge = kem_tb_pkg::core_edge;
+            end
+            low_edges++;
+          end
+        end
+        watching = 1'b0;
+      end
+
+      // Read STATUS and ERROR while no write is made
+      begin
+        while (kem_tb_pkg::core_edge < axi_release + 2) begin
+          @(negedge core_clk);
+        end
+        while (watching) begin
+          read_register(REG_STATUS, status);
+          read_register(REG_ERROR, error);
+          reads++;
+          if (status !== '0 || error !== '0) begin
+            fail($sformatf("power-up: STATUS %08h and ERROR %08h with no write made", status, error));
+          end
+        end
+      end
+    join
+    progress($sformatf("power-up: ld_tready low at %0d of the %0d edges from edge %0d, STATUS and ERROR read %0d times",
+                       low_edges, POWER_UP_WATCH, core_release + 2, reads));
+    if (low_edges != 0) begin
+      fail($sformatf("power-up: ld_tready low at %0d edges from edge %0d with no write made", low_edges, low_edge));
+    end
+    if (reads == 0) begin
+      fail("bench error: STATUS was not read after power-up");
+    end
+  endtask
+
+  bit power_up_busy = 1'b0;
+
+  always begin
+    wait (power_up_busy);
+    power_up_body();
+    power_up_busy = 1'b0;
+  end
+
+  task automatic power_up();
+    power_up_busy = 1'b1;
+    wait (!power_up_busy);
   endtask
 
   // Case files
@@ -2195,6 +2293,170 @@ module tiber_kem_tb;
     wait (!traffic_busy);
   endtask
 
+  // Interrupt model
+
+  // The bench follows INT_ENABLE through the write responses at the port, exactly, and takes
+  // DONE, ERROR and WAIT_INDEX from its own model. That model moves at the port events, a few
+  // cycles from the registers, and learns a CONTROL write's clear only after its response, so
+  // axil_irq is compared where each enabled source has held still for IRQ_SETTLE core cycles.
+  localparam int IRQ_SETTLE = 24;
+
+  // Interrupt latencies, in axi_clk cycles
+  localparam int IRQ_SET = 0;
+  localparam int IRQ_CLEAR = 1;
+  localparam int IRQ_ENABLE = 2;
+  localparam int IRQ_WAIT_SET = 3;
+  localparam int IRQ_WAIT_CLEAR = 4;
+  localparam int IRQ_UNMEASURED = -100;
+
+  logic [2:0] model_int_enable = '0;
+  bit irq_checks_on = 1'b0;
+  bit irq_model_paused = 1'b0;
+  logic irq_axi_reset_1 = 1'b1;
+  logic irq_axi_reset_2 = 1'b1;
+  logic irq_axi_reset_3 = 1'b1;
+  int irq_axi_samples = 0;
+  logic irq_core_reset_last = 1'b1;
+  bit irq_done_source = 1'b0;
+  bit irq_error_source = 1'b0;
+  longint irq_done_steady_edge = 0;
+  longint irq_error_steady_edge = 0;
+  bit irq_wait_source = 1'b0;
+  longint irq_wait_steady_edge = 0;
+  bit irq_expected = 1'b0;
+  bit irq_expected_known = 1'b0;
+  logic irq_level = 1'b0;
+  int irq_compared = 0;
+
+  // Write in flight at the port
+  logic [7:0] irq_write_address = '0;
+  logic [31:0] irq_write_data = '0;
+  logic [3:0] irq_write_strobe = '0;
+  bit irq_response_waiting = 1'b0;
+
+  // Events since the last mark, at the edges where the bench sees them
+  logic irq_mark_level = 1'b0;
+  int irq_changes = 0;
+  longint irq_change_edge = -1;
+  longint irq_last_change_edge = -1;
+  longint irq_change_edges [$];
+  longint irq_response_edge = -1;
+  longint irq_address_edge = -1;
+  longint irq_data_edge = -1;
+  longint axi_reset_low_edge = -1;
+  longint core_reset_low_edge = -1;
+  int irq_figure [5] = '{IRQ_UNMEASURED, IRQ_UNMEASURED, IRQ_UNMEASURED, IRQ_UNMEASURED, IRQ_UNMEASURED};
+
+  // Follow the interrupt at every core_clk edge, after the core model
+  function automatic void irq_monitor(longint edge_number);
+    bit sources_move;
+    bit irq_in_reset;
+    bit cleared_here;
+
+    // Note the first edge of each reset pulse
+    if (core_rst_n === 1'b0 && irq_core_reset_last !== 1'b0) begin
+      core_reset_low_edge = edge_number;
+    end
+    irq_core_reset_last = core_rst_n;
+
+    // Hold off the comparison while a source moves in the model
+    sources_move = control_busy || (write_busy && write_address[7:2] == REG_CONTROL[7:2]) || irq_model_paused ||
+                   core_rst_n !== 1'b1 || core_reset_1 !== 1'b1 || core_reset_2 !== 1'b1 || core_reset_3 !== 1'b1;
+    if (sources_move || model_done != irq_done_source) begin
+      irq_done_steady_edge = edge_number + IRQ_SETTLE;
+    end
+    if (sources_move || (model_error != '0) != irq_error_source) begin
+      irq_error_steady_edge = edge_number + IRQ_SETTLE;
+    end
+    if (sources_move || (model_phase == PHASE_WAIT) != irq_wait_source) begin
+      irq_wait_steady_edge = edge_number + IRQ_SETTLE;
+    end
+    irq_done_source = model_done;
+    irq_error_source = (model_error != '0);
+    irq_wait_source = (model_phase == PHASE_WAIT);
+    if (edge_number % 2 != 0) begin
+      return;
+    end
+
+    // axil_irq was cleared at the last axi_clk edge when axi_rst_n was sampled low three edges
+    // ago, and the register file's logic is cleared at this edge when it was two edges ago
+    if (axi_rst_n === 1'b0 && irq_axi_reset_1 !== 1'b0) begin
+      axi_reset_low_edge = edge_number;
+    end
+    irq_in_reset = (irq_axi_samples >= 3) && (irq_axi_reset_3 === 1'b0);
+    cleared_here = (irq_axi_samples >= 2) && (irq_axi_reset_2 === 1'b0);
+    if (irq_in_reset) begin
+      irq_checks_on = 1'b1;
+    end
+
+    // Compare with what the model gave at the last axi_clk edge
+    if (irq_checks_on) begin
+      if ($isunknown(axil_irq)) begin
+        fail("axil_irq is unknown");
+      end else if (irq_in_reset && axil_irq !== 1'b0) begin
+        fail("axil_irq high while the register-file reset is in effect");
+      end else if (!irq_in_reset && irq_expected_known && axil_irq !== irq_expected) begin
+        fail($sformatf("axil_irq is %b, expected %b (INT_ENABLE %03b, DONE %0d, ERROR %04b, WAIT_INDEX %0d)", axil_irq,
+                       irq_expected, model_int_enable, model_done, model_error, irq_wait_source));
+      end
+      if (irq_in_reset || irq_expected_known) begin
+        irq_compared++;
+      end
+      if (axil_irq !== irq_level) begin
+        irq_changes++;
+        if (irq_change_edge < 0) begin
+          irq_change_edge = edge_number;
+        end
+        irq_last_change_edge = edge_number;
+        irq_change_edges.push_back(edge_number);
+      end
+    end
+    irq_level = axil_irq;
+
+    // Follow INT_ENABLE. A write takes effect at the edge that raises its response.
+    if (irq_in_reset) begin
+      model_int_enable = '0;
+    end
+    if (cleared_here) begin
+      irq_response_waiting = 1'b0;
+    end else if (irq_axi_samples >= 2) begin
+      if (axil_awvalid && axil_awready === 1'b1) begin
+        irq_write_address = axil_awaddr;
+        irq_address_edge = edge_number;
+      end
+      if (axil_wvalid && axil_wready === 1'b1) begin
+        irq_write_data = axil_wdata;
+        irq_write_strobe = axil_wstrb;
+        irq_data_edge = edge_number;
+      end
+      if (axil_bvalid === 1'b1 && !irq_response_waiting) begin
+        if (irq_response_edge < 0) begin
+          irq_response_edge = edge_number;
+        end
+        if (irq_write_address[7:2] == REG_INT_ENABLE[7:2] && irq_write_strobe[0] && axil_bresp === OKAY) begin
+          model_int_enable = irq_write_data[2:0];
+        end
+      end
+      irq_response_waiting = (axil_bvalid === 1'b1) && !axil_bready;
+    end
+
+    // Predict the next edge from the sources and INT_ENABLE as they stand now
+    if (cleared_here) begin
+      irq_expected = 1'b0;
+      irq_expected_known = 1'b1;
+    end else begin
+      irq_expected = (irq_done_source && model_int_enable[0]) || (irq_error_source && model_int_enable[1]) ||
+                     (irq_wait_source && model_int_enable[2]);
+      irq_expected_known = (!model_int_enable[0] || edge_number >= irq_done_steady_edge) &&
+                           (!model_int_enable[1] || edge_number >= irq_error_steady_edge) &&
+                           (!model_int_enable[2] || edge_number >= irq_wait_steady_edge);
+    end
+    irq_axi_reset_3 = irq_axi_reset_2;
+    irq_axi_reset_2 = irq_axi_reset_1;
+    irq_axi_reset_1 = axi_rst_n;
+    irq_axi_samples++;
+  endfunction
+
   // Tests
 
   // Check PARAMS
@@ -2231,6 +2493,7 @@ module tiber_kem_tb;
   task automatic test_errors();
     string cases [6];
     cases = '{"symbol_3", "symbol_40", "errors_15", "errors_16", "errors_16_odd", "errors_16_root"};
+    enable_interrupt(2'b01);
     foreach (cases[c]) begin
       run_case(cases[c]);
     end
@@ -2239,6 +2502,7 @@ module tiber_kem_tb;
   task automatic test_tamper();
     string cases [5];
     cases = '{"tamper_u", "tamper_u_last", "tamper_v", "tamper_v_last", "zero_ciphertext"};
+    enable_interrupt(2'b01);
     foreach (cases[c]) begin
       run_case(cases[c]);
     end
@@ -2247,6 +2511,7 @@ module tiber_kem_tb;
   task automatic test_padding();
     string cases [5];
     cases = '{"padding", "slot_bit15", "repeat_index", "rm_noise", "rm_ties"};
+    enable_interrupt(2'b01);
     foreach (cases[c]) begin
       run_case(cases[c]);
     end
@@ -2254,6 +2519,7 @@ module tiber_kem_tb;
 
   task automatic test_range();
     string cases [3];
+    enable_interrupt(2'b10);
     run_case("y_max");
     run_case("r_max");
 
@@ -2291,6 +2557,7 @@ module tiber_kem_tb;
   task automatic test_framing();
     logic [127:0] bad_y [];
     load_beat_t beat;
+    enable_interrupt(2'b10);
 
     // Reference decapsulation, with index beats sent outside WAIT
     read_case("y_range");
@@ -2485,6 +2752,7 @@ module tiber_kem_tb;
     logic [127:0] range_y [];
     load_beat_t beat;
     logic [31:0] status;
+    enable_interrupt(2'b10);
     read_case("y_range");
     range_y = case_y;
     read_case("tamper_u");
@@ -2919,11 +3187,252 @@ module tiber_kem_tb;
     end
   endtask
 
+  // CONTROL write against a core reset
+
+  // The core decides a CONTROL write at the ninth core_clk edge after its handshake
+  localparam int DECIDE_EDGES = 9;
+
+  // Read back the register file with rready held low for one axi_clk cycle. In idle, arready
+  // rises at every other axi_clk edge, and this read moves it to the other phase.
+  task automatic slow_read();
+    axil_araddr = REG_STATUS;
+    axil_arvalid = 1'b1;
+    @(posedge axi_clk);
+    while (axil_arready !== 1'b1) begin
+      @(posedge axi_clk);
+    end
+    @(negedge core_clk);
+    axil_arvalid = 1'b0;
+    @(posedge axi_clk);
+    while (axil_rvalid !== 1'b1) begin
+      @(posedge axi_clk);
+    end
+    @(negedge core_clk);
+    axil_rready = 1'b1;
+    @(posedge axi_clk);
+    @(negedge core_clk);
+    axil_rready = 1'b0;
+  endtask
+
+  // Wait for a falling edge before an axi_clk edge at which awready, wready and arready are all
+  // high, so that a read offered eight core cycles after the write's handshake is taken at once
+  task automatic align_write_with_read();
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      for (int k = 0; k < 4; k++) begin
+        @(negedge core_clk);
+        if (kem_tb_pkg::core_edge % 2 == 0 && axil_awready === 1'b1 && axil_wready === 1'b1 && axil_arready === 1'b1) begin
+          return;
+        end
+      end
+      slow_read();
+    end
+    fail("bench error: awready and arready never high at the same axi_clk edge");
+  endtask
+
+  // Offer a CONTROL write with AW and W taken together at the axi_clk edge H, sample core_rst_n low
+  // from edge H + offset for the minimum length, and read STATUS or ERROR with its handshake at
+  // H + 8, which returns the registers as they stand after the core's decision edge H + 9.
+  // The response must match the effect: OKAY when the core decided the write before its reset,
+  // SLVERR with no effect otherwise.
+  task automatic control_meets_core_reset_body(input logic [31:0] bits, input int offset);
+    string what;
+    longint handshake_edge;
+    longint reset_edge;
+    longint read_edge;
+    longint response_edge;
+    longint expected_response_edge;
+    longint reset_fall_edge;
+    logic [1:0] response;
+    logic [31:0] data;
+    logic [7:0] address;
+    string register_name;
+    bit decided;
+    bit effect;
+    if (bits == CMD_START) begin
+      what = $sformatf("START with the core reset from H + %0d", offset);
+      register_name = "STATUS";
+      address = REG_STATUS;
+    end else begin
+      what = $sformatf("CLEAR_ERROR with the core reset from H + %0d", offset);
+      register_name = "ERROR";
+      address = REG_ERROR;
+    end
+    wait_cycles(SETTLE_CYCLES);
+    if (bits == CMD_CLEAR_ERROR && axil_irq !== 1'b1) begin
+      fail($sformatf("bench error: %s: axil_irq is %b before the write", what, axil_irq));
+    end
+    irq_model_paused = 1'b1;
+    irq_mark();
+
+    // Write with AW and W together, bready held high
+    align_write_with_read();
+    axil_awaddr = REG_CONTROL;
+    axil_awvalid = 1'b1;
+    axil_wdata = bits;
+    axil_wstrb = 4'hF;
+    axil_wvalid = 1'b1;
+    axil_bready = 1'b1;
+    @(posedge axi_clk);
+    handshake_edge = kem_tb_pkg::core_edge;
+    if (axil_awready !== 1'b1 || axil_wready !== 1'b1) begin
+      fail($sformatf("bench error: %s: write not taken at edge %0d", what, handshake_edge));
+    end
+    @(negedge core_clk);
+    axil_awvalid = 1'b0;
+    axil_wvalid = 1'b0;
+    reset_edge = handshake_edge + offset;
+    read_edge = -1;
+    response_edge = -1;
+    response = 2'b11;
+    data = '1;
+
+    fork
+      // Core reset first sampled low at H + offset
+      begin
+        while (kem_tb_pkg::core_edge < reset_edge) begin
+          @(negedge core_clk);
+        end
+        core_rst_n = 1'b0;
+        repeat (CORE_RESET_CYCLES) @(negedge core_clk);
+        core_rst_n = 1'b1;
+      end
+
+      // Read with its handshake at H + 8
+      begin
+        while (kem_tb_pkg::core_edge < handshake_edge + 8) begin
+          @(negedge core_clk);
+        end
+        axil_araddr = address;
+        axil_arvalid = 1'b1;
+        @(posedge axi_clk);
+        read_edge = kem_tb_pkg::core_edge;
+        if (axil_arready !== 1'b1) begin
+          fail($sformatf("bench error: %s: read not taken at edge %0d", what, read_edge));
+        end
+        @(negedge core_clk);
+        axil_arvalid = 1'b0;
+        axil_rready = 1'b1;
+        @(posedge axi_clk);
+        while (axil_rvalid !== 1'b1) begin
+          @(posedge axi_clk);
+        end
+        data = axil_rdata;
+        @(negedge core_clk);
+        axil_rready = 1'b0;
+      end
+
+      // Write response
+      begin
+        while (axil_bvalid !== 1'b1 && kem_tb_pkg::core_edge < handshake_edge + 40) begin
+          @(posedge axi_clk);
+        end
+        response_edge = kem_tb_pkg::core_edge;
+        response = axil_bresp;
+        @(negedge core_clk);
+        axil_bready = 1'b0;
+      end
+    join
+    wait_cycles(12);
+
+    // Edges as the bench sees them, one axi_clk cycle after the register that changes
+    decided = (offset + CORE_RESET_CYCLES > DECIDE_EDGES);
+    if (decided) begin
+      expected_response_edge = handshake_edge + DECIDE_EDGES + 1 + 2;
+    end else begin
+      expected_response_edge = reset_edge + 2 + (reset_edge % 2) + 2;
+    end
+    reset_fall_edge = next_axi_edge(reset_edge + 2) + 2;
+    if (bits == CMD_START) begin
+      effect = (data[0] === 1'b1);
+    end else begin
+      effect = (irq_changes > 0 && irq_change_edge < reset_fall_edge);
+    end
+    progress($sformatf("%s: handshake at %0d, answered %b at %0d, %s read %08h, axil_irq changed %0d times, first at %0d",
+                       what, handshake_edge, response, response_edge, register_name, data,
+                       irq_changes, irq_change_edge));
+
+    // The response matches the effect
+    if (response_edge < 0 || axil_bvalid === 1'b1) begin
+      fail($sformatf("%s: no write response", what));
+    end else if (effect && response !== OKAY) begin
+      fail($sformatf("%s: answered %b after the write took effect", what, response));
+    end else if (!effect && response !== SLVERR) begin
+      fail($sformatf("%s: answered %b with no effect", what, response));
+    end
+
+    // Decided at H + 9 exactly when the core is not yet in reset there
+    if (effect != decided) begin
+      fail($sformatf("%s: the write %s, expected it %s", what, effect ? "took effect" : "had no effect",
+                     decided ? "decided at the edge before the reset clears the core" : "refused"));
+    end
+    if (response_edge != expected_response_edge) begin
+      fail($sformatf("%s: response seen at edge %0d, expected %0d", what, response_edge, expected_response_edge));
+    end
+    if (read_edge != handshake_edge + 8) begin
+      fail($sformatf("bench error: %s: read taken at edge %0d, expected %0d", what, read_edge, handshake_edge + 8));
+    end
+
+    // CLEAR_ERROR drops axil_irq with its response, otherwise the core reset drops it
+    if (bits == CMD_CLEAR_ERROR) begin
+      if (data[0] !== 1'b0) begin
+        fail($sformatf("%s: ERROR.LOAD_FRAME read 1 after the decision edge", what));
+      end
+      if (irq_changes != 1 || irq_level !== 1'b0) begin
+        fail($sformatf("%s: axil_irq changed %0d times and is %b, expected one fall", what, irq_changes, irq_level));
+      end else if (irq_change_edge != (decided ? response_edge : reset_fall_edge)) begin
+        fail($sformatf("%s: axil_irq seen low from edge %0d, expected %0d", what, irq_change_edge,
+                       decided ? response_edge : reset_fall_edge));
+      end
+    end
+    irq_model_paused = 1'b0;
+    check_status(what);
+  endtask
+
+  bit core_reset_meet_busy = 1'b0;
+  logic [31:0] core_reset_meet_bits = '0;
+  int core_reset_meet_offset = 0;
+
+  always begin
+    wait (core_reset_meet_busy);
+    control_meets_core_reset_body(core_reset_meet_bits, core_reset_meet_offset);
+    core_reset_meet_busy = 1'b0;
+  end
+
+  task automatic control_meets_core_reset(input logic [31:0] bits, input int offset);
+    core_reset_meet_bits = bits;
+    core_reset_meet_offset = offset;
+    core_reset_meet_busy = 1'b1;
+    wait (!core_reset_meet_busy);
+  endtask
+
+  // Sweep the core reset across the decision of a CLEAR_ERROR and of a START. A reset first
+  // sampled low at H + 8 clears the core from H + 10, one edge after the decision.
+  task automatic sweep_decide_resets();
+    load_beat_t beat;
+    longint first_edge;
+    write_int_enable(REG_INT_ENABLE, 32'h2, 4'b0001, "INT_ENABLE.ERROR for the decision sweep");
+    for (int offset = 4; offset <= 12; offset++) begin
+      load_plan.delete();
+      beat.data = random_wide();
+      beat.dest = 3'd5;
+      beat.last = 1'b1;
+      load_plan.push_back(beat);
+      send_load_plan(1'b0, 100);
+      control_meets_core_reset(CMD_CLEAR_ERROR, offset);
+    end
+    for (int offset = 4; offset <= 12; offset++) begin
+      load_key();
+      load_ciphertext(first_edge);
+      control_meets_core_reset(CMD_START, offset);
+    end
+  endtask
+
   task automatic test_resets();
     longint first_edge;
     longint low_edge;
     logic [31:0] status;
     int beats_before;
+    enable_interrupt(2'b11);
 
     // Core reset alone during the decoding phase
     read_case("honest_1");
@@ -3101,6 +3610,9 @@ module tiber_kem_tb;
       fail($sformatf("(SR-3) first y beat after the core reset taken at edge %0d, expected %0d", load_first_edge, core_release_edge));
     end
     decapsulate("(SR-3) first decapsulation after a core reset");
+
+    // A core reset around the decision of a CONTROL write
+    sweep_decide_resets();
   endtask
 
   task automatic test_csr();
@@ -3120,7 +3632,8 @@ module tiber_kem_tb;
     if (data !== '0) begin
       fail($sformatf("CONTROL reads %08h", data));
     end
-    for (int address = 8'h14; address < 256; address += 4) begin
+    check_int_enable(REG_INT_ENABLE, 32'h0, "after reset");
+    for (int address = 8'h18; address < 256; address += 4) begin
       read_register(8'(address), data);
       if (data !== '0) begin
         fail($sformatf("unmapped %02h reads %08h", address, data));
@@ -3144,6 +3657,7 @@ module tiber_kem_tb;
     if (status !== data) begin
       fail($sformatf("CYCLES changed from %0d to %0d by a write", data, status));
     end
+    check_int_enable(REG_INT_ENABLE, 32'h7, "after writes of all ones");
     check_status("after writes to other registers");
 
     // CONTROL with wstrb[0] clear is ignored
@@ -3172,7 +3686,7 @@ module tiber_kem_tb;
 
     // Address bits 1:0 are ignored
     progress("unaligned reads");
-    for (int address = 1; address < 8'h14; address++) begin
+    for (int address = 1; address < 8'h18; address++) begin
       if (address % 4 == 0) begin
         continue;
       end
@@ -3286,6 +3800,961 @@ module tiber_kem_tb;
     check_status("after same-cycle accesses");
   endtask
 
+  // Interrupt
+
+  function automatic logic irq_from_model(logic [2:0] enable);
+    return (model_done && enable[0]) || (model_error != '0 && enable[1]) || (model_phase == PHASE_WAIT && enable[2]);
+  endfunction
+
+  function automatic void irq_mark();
+    irq_mark_level = irq_level;
+    irq_changes = 0;
+    irq_change_edge = -1;
+    irq_last_change_edge = -1;
+    irq_change_edges.delete();
+    irq_response_edge = -1;
+    irq_address_edge = -1;
+    irq_data_edge = -1;
+  endfunction
+
+  // Record one latency against the specification's figure
+  function automatic void note_latency(int figure, string what, longint measured);
+    int stated;
+    stated = (figure == IRQ_CLEAR) ? 0 : 1;
+    progress($sformatf("%s: axil_irq followed in %0d axi_clk cycles", what, measured));
+    if (measured != longint'(stated)) begin
+      fail($sformatf("%s: axil_irq followed in %0d axi_clk cycles, expected %0d", what, measured, stated));
+    end
+    if (irq_figure[figure] == IRQ_UNMEASURED || irq_figure[figure] == stated) begin
+      irq_figure[figure] = int'(measured);
+    end
+  endfunction
+
+  function automatic void expect_irq_still(string what);
+    if (irq_changes != 0) begin
+      fail($sformatf("%s: axil_irq changed %0d times from %b, first at edge %0d, expected to hold", what, irq_changes,
+                     irq_mark_level, irq_change_edge));
+    end
+  endfunction
+
+  function automatic bit expect_irq_change(string what, logic level);
+    if (irq_changes != 1 || irq_level !== level) begin
+      fail($sformatf("%s: axil_irq changed %0d times from %b and is %b, expected one change to %b", what, irq_changes,
+                     irq_mark_level, irq_level, level));
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Count the rise after a source set at the given core_clk edge from the axi_clk edge at or before
+  // it. The bench sees a register's new value at the axi_clk edge after the one that loads it.
+  function automatic void note_rise(string what, longint set_edge);
+    longint axi_edge;
+    axi_edge = set_edge - (set_edge % 2);
+    note_latency(IRQ_SET, what, (irq_change_edge - 2 - axi_edge) / 2);
+  endfunction
+
+  task automatic write_int_enable_body(input logic [7:0] address, input logic [31:0] bits, input logic [3:0] strobe,
+                                       input string what);
+    logic [1:0] response;
+    bit dropped;
+    axi_write(address, bits, strobe, response, dropped);
+    if (dropped || response !== OKAY) begin
+      fail($sformatf("%s: INT_ENABLE write answered %b (dropped %0d)", what, response, dropped));
+    end
+  endtask
+
+  task automatic check_int_enable_body(input logic [7:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    read_register(address, data);
+    if (data !== expected) begin
+      fail($sformatf("%s: INT_ENABLE at %02h reads %08h, expected %08h", what, address, data, expected));
+    end
+  endtask
+
+  // Offer one load beat with an illegal tdest at the given edge, which sets LOAD_FRAME
+  task automatic send_beat_at(input longint edge_number);
+    while (kem_tb_pkg::core_edge < edge_number) begin
+      @(negedge core_clk);
+    end
+    ld_tvalid = 1'b1;
+    ld_tdata = random_wide();
+    ld_tdest = 3'd5;
+    ld_tlast = 1'b1;
+    @(posedge core_clk);
+    if (ld_tready !== 1'b1 || kem_tb_pkg::core_edge != edge_number) begin
+      fail($sformatf("bench error: load beat not taken at edge %0d", edge_number));
+    end
+    @(negedge core_clk);
+    ld_tvalid = 1'b0;
+  endtask
+
+  // Let the waiting match beat be taken at the given edge
+  task automatic take_match_at(input longint edge_number);
+    while (kem_tb_pkg::core_edge < edge_number) begin
+      @(negedge core_clk);
+    end
+    result_ready_mode = 0;
+    res_tready = 1'b1;
+  endtask
+
+  // Steps of the interrupt test. A load beat or match beat is placed at an edge of the given parity.
+  localparam int STEP_ENABLE = 0;
+  localparam int STEP_CONTROL = 1;
+  localparam int STEP_FRAME = 2;
+  localparam int STEP_MATCH = 3;
+
+  task automatic irq_step_body(input int kind, input logic [31:0] bits, input int parity, input string what);
+    logic level;
+    longint edge_number;
+    wait_cycles(4);
+    edge_number = kem_tb_pkg::core_edge + 4;
+    if (edge_number % 2 != longint'(parity)) begin
+      edge_number++;
+    end
+    irq_mark();
+    case (kind)
+      STEP_ENABLE: begin
+        write_int_enable(REG_INT_ENABLE, bits, 4'b0001, what);
+      end
+      STEP_CONTROL: begin
+        write_control(bits, 4'b0001, OKAY, what);
+      end
+      STEP_FRAME: begin
+        send_beat_at(edge_number);
+      end
+      default: begin
+        take_match_at(edge_number);
+      end
+    endcase
+    wait_cycles(12);
+
+    // LOAD_FRAME is set at the second edge after the beat, DONE at the edge after the match beat
+    level = irq_from_model(model_int_enable);
+    if (kind == STEP_MATCH && match_accept_edge != edge_number) begin
+      fail($sformatf("bench error: match beat taken at edge %0d, expected %0d", match_accept_edge, edge_number));
+    end else if (level == irq_mark_level) begin
+      expect_irq_still(what);
+    end else if (expect_irq_change(what, level)) begin
+      case (kind)
+        STEP_ENABLE: note_latency(IRQ_ENABLE, what, (irq_change_edge - irq_response_edge) / 2);
+        STEP_CONTROL: note_latency(IRQ_CLEAR, what, (irq_change_edge - irq_response_edge) / 2);
+        STEP_FRAME: note_rise(what, edge_number + 2);
+        default: note_rise(what, edge_number + 1);
+      endcase
+    end
+  endtask
+
+  // Start a decapsulation and run it until the match beat waits for res_tready
+  task automatic irq_run_to_match_body(input string what);
+    int waited;
+    irq_control_step(CMD_START, {what, ": START"});
+    wait_for_wait_phase();
+    plan_case_indices();
+    result_ready_mode = 2;
+    send_index_plan(4);
+    waited = 0;
+    while (res_tvalid !== 1'b1 && waited < MATCH_TIMEOUT) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (res_tvalid !== 1'b1) begin
+      fail($sformatf("%s: no match beat", what));
+    end
+    wait_cycles(4);
+  endtask
+
+  // Service processes of the interrupt test
+  bit int_enable_write_busy = 1'b0;
+  logic [7:0] int_enable_address = '0;
+  logic [31:0] int_enable_bits = '0;
+  logic [3:0] int_enable_strobe = '0;
+  string int_enable_what = "";
+
+  always begin
+    wait (int_enable_write_busy);
+    write_int_enable_body(int_enable_address, int_enable_bits, int_enable_strobe, int_enable_what);
+    int_enable_write_busy = 1'b0;
+  end
+
+  task automatic write_int_enable(input logic [7:0] address, input logic [31:0] bits, input logic [3:0] strobe,
+                                  input string what);
+    if (int_enable_write_busy) begin
+      fail("bench error: INT_ENABLE writer already in use");
+    end
+    int_enable_address = address;
+    int_enable_bits = bits;
+    int_enable_strobe = strobe;
+    int_enable_what = what;
+    int_enable_write_busy = 1'b1;
+    wait (!int_enable_write_busy);
+  endtask
+
+  bit int_enable_check_busy = 1'b0;
+  logic [7:0] int_enable_check_address = '0;
+  logic [31:0] int_enable_expected = '0;
+  string int_enable_check_what = "";
+
+  always begin
+    wait (int_enable_check_busy);
+    check_int_enable_body(int_enable_check_address, int_enable_expected, int_enable_check_what);
+    int_enable_check_busy = 1'b0;
+  end
+
+  task automatic check_int_enable(input logic [7:0] address, input logic [31:0] expected, input string what);
+    if (int_enable_check_busy) begin
+      fail("bench error: INT_ENABLE check already in use");
+    end
+    int_enable_check_address = address;
+    int_enable_expected = expected;
+    int_enable_check_what = what;
+    int_enable_check_busy = 1'b1;
+    wait (!int_enable_check_busy);
+  endtask
+
+  bit irq_step_busy = 1'b0;
+  int irq_step_kind = 0;
+  logic [31:0] irq_step_bits = '0;
+  int irq_step_parity = 0;
+  string irq_step_what = "";
+
+  always begin
+    wait (irq_step_busy);
+    irq_step_body(irq_step_kind, irq_step_bits, irq_step_parity, irq_step_what);
+    irq_step_busy = 1'b0;
+  end
+
+  task automatic irq_step(input int kind, input logic [31:0] bits, input int parity, input string what);
+    if (irq_step_busy) begin
+      fail("bench error: interrupt step already in use");
+    end
+    irq_step_kind = kind;
+    irq_step_bits = bits;
+    irq_step_parity = parity;
+    irq_step_what = what;
+    irq_step_busy = 1'b1;
+    wait (!irq_step_busy);
+  endtask
+
+  task automatic irq_enable_step(input logic [2:0] bits, input string what);
+    irq_step(STEP_ENABLE, 32'(bits), 0, what);
+  endtask
+
+  task automatic irq_control_step(input logic [31:0] bits, input string what);
+    irq_step(STEP_CONTROL, bits, 0, what);
+  endtask
+
+  task automatic irq_frame_error(input int parity, input string what);
+    irq_step(STEP_FRAME, '0, parity, what);
+  endtask
+
+  task automatic irq_take_match(input int parity, input string what);
+    irq_step(STEP_MATCH, '0, parity, what);
+  endtask
+
+  // Enable the interrupt for the whole run, so that the model checks it against DONE and ERROR
+  task automatic enable_interrupt(input logic [1:0] bits);
+    progress($sformatf("INT_ENABLE set to %02b", bits));
+    write_int_enable(REG_INT_ENABLE, 32'(bits), 4'b0001, "INT_ENABLE for the run");
+  endtask
+
+  bit irq_run_busy = 1'b0;
+  string irq_run_what = "";
+
+  always begin
+    wait (irq_run_busy);
+    irq_run_to_match_body(irq_run_what);
+    irq_run_busy = 1'b0;
+  end
+
+  task automatic irq_run_to_match(input string what);
+    irq_run_what = what;
+    irq_run_busy = 1'b1;
+    wait (!irq_run_busy);
+  endtask
+
+  // Register fields, strobe and address bits, with no source set
+  task automatic irq_register_fields();
+    progress("INT_ENABLE fields, wstrb[0] and address bits");
+    write_int_enable(REG_INT_ENABLE, 32'hFFFF_FFFF, 4'hF, "all ones");
+    check_int_enable(REG_INT_ENABLE, 32'h7, "bits 31:3 after a write of all ones");
+    for (int low = 1; low < 4; low++) begin
+      check_int_enable(REG_INT_ENABLE + 8'(low), 32'h7, "read with address bits 1:0 set");
+    end
+    write_int_enable(REG_INT_ENABLE, 32'h0, 4'b1110, "wstrb[0] at 0");
+    check_int_enable(REG_INT_ENABLE, 32'h7, "after a write with wstrb[0] at 0");
+    write_int_enable(REG_INT_ENABLE + 8'h2, 32'hFFFF_FFFA, 4'b0001, "write with address bits 1:0 set");
+    check_int_enable(REG_INT_ENABLE, 32'h2, "after a write with address bits 1:0 set");
+    write_int_enable(REG_INT_ENABLE, 32'h0, 4'b0001, "clear");
+    check_int_enable(REG_INT_ENABLE, 32'h0, "after a write of 0");
+  endtask
+
+  // Read INT_ENABLE beside a write to it, in each of several cycles, with DONE at 1 so that
+  // axil_irq follows bit 0
+  task automatic irq_read_beside_write();
+    logic [1:0] values [8];
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [1:0] read_response;
+    bit dropped;
+    bit read_dropped;
+    int old_seen;
+    int new_seen;
+    values = '{2'b01, 2'b10, 2'b10, 2'b01, 2'b00, 2'b11, 2'b11, 2'b00};
+    old_seen = 0;
+    new_seen = 0;
+    progress("INT_ENABLE read beside a write to it");
+    for (int pair = 0; pair < 4; pair++) begin
+      for (int offset = 0; offset < 10; offset++) begin
+        write_int_enable(REG_INT_ENABLE, 32'(values[2 * pair]), 4'b0001, "old value");
+        fork
+          axi_write(REG_INT_ENABLE, 32'hFFFF_FFF8 | 32'(values[2 * pair + 1]), 4'b0001, response, dropped);
+          begin
+            wait_cycles(offset);
+            axi_read(REG_INT_ENABLE, data, read_response, read_dropped);
+          end
+        join
+        if (dropped || read_dropped || response !== OKAY || read_response !== OKAY) begin
+          fail($sformatf("INT_ENABLE write and read %0d cycles apart answered %b and %b", offset, response, read_response));
+        end else if (data === 32'(values[2 * pair])) begin
+          old_seen++;
+        end else if (data === 32'(values[2 * pair + 1])) begin
+          new_seen++;
+        end else begin
+          fail($sformatf("INT_ENABLE read %0d cycles after a write of %02b over %02b gives %08h", offset,
+                         values[2 * pair + 1], values[2 * pair], data));
+        end
+      end
+    end
+    progress($sformatf("%0d reads gave the old value and %0d the new one", old_seen, new_seen));
+    if (old_seen == 0 || new_seen == 0) begin
+      fail("bench error: the reads never fell on both sides of the write");
+    end
+    write_int_enable(REG_INT_ENABLE, 32'h1, 4'b0001, "INT_ENABLE.DONE");
+  endtask
+
+  // CLEAR_DONE against the match beat, with DONE set from five core cycles before the edge that
+  // raises the response to one cycle after it. The response rule puts the clear at one of the two
+  // cycles before that edge, so DONE set in the last of them, or later, must survive.
+  task automatic irq_clear_race();
+    logic [31:0] status;
+    logic [1:0] response;
+    bit dropped;
+    longint path;
+    longint taken_edge;
+    longint response_update;
+    longint done_edge;
+    longint rise_update;
+    bit expected_done;
+    string what;
+    path = -1;
+    for (int step = -5; step <= 1; step++) begin
+      what = $sformatf("CLEAR_DONE with DONE set %0d core cycles from the response", step);
+      irq_run_to_match(what);
+
+      // Time a CLEAR_DONE write from its transfer to its response, with DONE at 0
+      if (path < 0) begin
+        irq_mark();
+        write_control(CMD_CLEAR_DONE, 4'b0001, OKAY, "CLEAR_DONE with DONE at 0");
+        path = irq_response_edge - ((irq_address_edge > irq_data_edge) ? irq_address_edge : irq_data_edge);
+        progress($sformatf("CLEAR_DONE answered %0d core cycles after its transfer", path));
+        wait_cycles(8);
+      end
+
+      // Take the match beat so that DONE is set step cycles from the response edge
+      irq_model_paused = 1'b1;
+      irq_mark();
+      fork
+        axi_write(REG_CONTROL, CMD_CLEAR_DONE, 4'b0001, response, dropped);
+        begin
+          wait (irq_address_edge >= 0 && irq_data_edge >= 0);
+          taken_edge = (irq_address_edge > irq_data_edge) ? irq_address_edge : irq_data_edge;
+          take_match_at(taken_edge + path - 3 + step);
+        end
+      join
+      wait_cycles(12);
+      read_register(REG_STATUS, status);
+      response_update = irq_response_edge - 2;
+      done_edge = match_accept_edge + 1;
+      if (dropped || response !== OKAY) begin
+        fail($sformatf("%s: answered %b", what, response));
+      end
+      if (irq_response_edge - taken_edge != path || done_edge - response_update != step) begin
+        fail($sformatf("bench error: %s: response at %0d, transfer at %0d, DONE set at %0d", what, irq_response_edge,
+                       taken_edge, done_edge));
+      end
+
+      // DONE set two cycles before the response edge meets the clear in its own cycle or after it
+      expected_done = (step == -2) ? status[1] : (step >= -1);
+      progress($sformatf("%s: DONE %b, MATCH %b, axil_irq changed %0d times", what, status[1], status[2], irq_changes));
+      if (status[1] !== expected_done) begin
+        fail($sformatf("%s: DONE is %b, expected %b", what, status[1], expected_done));
+      end
+      if (status[2] !== (status[1] & case_expect[1][0])) begin
+        fail($sformatf("%s: MATCH is %b with DONE %b", what, status[2], status[1]));
+      end
+
+      // axil_irq rises at the first axi_clk edge after DONE, and falls with the response if the
+      // clear came after DONE
+      rise_update = done_edge + 1 + (done_edge + 1) % 2;
+      if (status[1]) begin
+        if (irq_changes != 1 || irq_change_edge != rise_update + 2) begin
+          fail($sformatf("%s: axil_irq changed %0d times, first at edge %0d, expected one rise at %0d", what, irq_changes,
+                         irq_change_edge, rise_update + 2));
+        end
+      end else if (rise_update <= response_update - 2) begin
+        if (irq_changes != 2 || irq_change_edge != rise_update + 2 || irq_last_change_edge != irq_response_edge) begin
+          fail($sformatf("%s: axil_irq changed %0d times, at edges %0d and %0d, expected a rise at %0d and a fall at %0d",
+                         what, irq_changes, irq_change_edge, irq_last_change_edge, rise_update + 2, irq_response_edge));
+        end else begin
+          note_latency(IRQ_CLEAR, what, (irq_last_change_edge - irq_response_edge) / 2);
+        end
+      end else begin
+        expect_irq_still(what);
+      end
+      model_done = status[1];
+      model_match = status[2];
+      irq_model_paused = 1'b0;
+    end
+  endtask
+
+  // Reset the register file alone with axil_irq high, then offer an INT_ENABLE write before the
+  // ports open after a second reset
+  task automatic irq_register_reset();
+    logic [31:0] status;
+    progress("register-file reset alone, with DONE and axil_irq at 1");
+    wait_cycles(4);
+    irq_mark();
+    axi_reset(AXI_RESET_CYCLES);
+    wait_cycles(12);
+    if (expect_irq_change("register-file reset", 1'b0) && irq_change_edge != axi_reset_low_edge + 6) begin
+      fail($sformatf("register-file reset from edge %0d: axil_irq seen low from edge %0d, expected %0d", axi_reset_low_edge,
+                     irq_change_edge, axi_reset_low_edge + 6));
+    end
+    irq_mark();
+    wait_cycles(40);
+    check_int_enable(REG_INT_ENABLE, 32'h0, "after a register-file reset");
+    read_register(REG_STATUS, status);
+    if (status[1] !== 1'b1) begin
+      fail("DONE lost in a register-file reset");
+    end
+    check_status("DONE kept through a register-file reset");
+    expect_irq_still("register-file reset, until INT_ENABLE is written");
+
+    progress("INT_ENABLE written in the first cycle after a register-file reset");
+    irq_mark();
+    axi_reset(AXI_RESET_CYCLES);
+    write_int_enable(REG_INT_ENABLE, 32'h1, 4'b0001, "first write after a register-file reset");
+    wait_cycles(12);
+    if (expect_irq_change("INT_ENABLE.DONE set after a register-file reset", 1'b1)) begin
+      note_latency(IRQ_ENABLE, "INT_ENABLE.DONE set after a register-file reset", (irq_change_edge - irq_response_edge) / 2);
+    end
+  endtask
+
+  // Reset the register file in each cycle of an INT_ENABLE write. Either way INT_ENABLE is 0 after it.
+  task automatic irq_reset_meets_write();
+    logic [1:0] response;
+    bit dropped;
+    int answered;
+    answered = 0;
+    progress("register-file reset in each cycle of an INT_ENABLE write");
+    for (int delay = 0; delay < 16; delay += 2) begin
+      fork
+        axi_write(REG_INT_ENABLE, 32'h3, 4'b0001, response, dropped);
+        begin
+          wait_cycles(delay);
+          axi_reset(AXI_RESET_CYCLES);
+        end
+      join
+      if (!dropped) begin
+        answered++;
+        if (response !== OKAY) begin
+          fail($sformatf("INT_ENABLE write %0d cycles before a register-file reset answered %b", delay, response));
+        end
+      end
+      wait_cycles(12);
+      if (axil_irq !== 1'b0) begin
+        fail($sformatf("axil_irq high after a register-file reset %0d cycles into an INT_ENABLE write", delay));
+      end
+      check_int_enable(REG_INT_ENABLE, 32'h0, $sformatf("register-file reset %0d cycles into a write", delay));
+    end
+    progress($sformatf("%0d of 8 INT_ENABLE writes answered before the reset", answered));
+    if (answered == 0 || answered == 8) begin
+      fail("bench error: the reset never split an INT_ENABLE write");
+    end
+  endtask
+
+  // Reset the core alone from an edge of the given parity; axil_irq falls at the first axi_clk edge
+  // after the edge that clears DONE, ERROR and WAIT_INDEX
+  task automatic irq_core_reset(input int parity, input string what);
+    logic [2:0] enable;
+    longint fall_update;
+    enable = model_int_enable;
+    wait_cycles(4);
+    while (kem_tb_pkg::core_edge % 2 == longint'(parity)) begin
+      @(negedge core_clk);
+    end
+    irq_mark();
+    core_reset(CORE_RESET_CYCLES);
+    wait_cycles(12);
+    fall_update = core_reset_low_edge + 3 + (core_reset_low_edge + 3) % 2;
+    if (core_reset_low_edge % 2 != longint'(parity)) begin
+      fail($sformatf("bench error: %s: core reset from edge %0d", what, core_reset_low_edge));
+    end
+    if (expect_irq_change(what, 1'b0) && irq_change_edge != fall_update + 2) begin
+      fail($sformatf("%s: core reset from edge %0d, axil_irq seen low from edge %0d, expected %0d", what, core_reset_low_edge,
+                     irq_change_edge, fall_update + 2));
+    end
+    check_int_enable(REG_INT_ENABLE, 32'(enable), {what, ": INT_ENABLE kept"});
+    check_status({what, ": DONE and ERROR cleared"});
+  endtask
+
+  task automatic test_irq();
+    longint first_edge;
+    read_case("honest_0");
+    progress("axil_irq and INT_ENABLE after reset");
+    if (axil_irq !== 1'b0) begin
+      fail($sformatf("axil_irq is %b after reset", axil_irq));
+    end
+    check_int_enable(REG_INT_ENABLE, 32'h0, "after reset");
+    irq_register_fields();
+    load_key();
+    load_ciphertext(first_edge);
+
+    // DONE raises axil_irq, with the match beat taken at an even edge
+    irq_enable_step(2'b01, "INT_ENABLE.DONE set with DONE at 0");
+    irq_run_to_match("decapsulation 1");
+    irq_take_match(0, "DONE set after a match beat at an even edge");
+    check_status("DONE with INT_ENABLE.DONE");
+    irq_read_beside_write();
+
+    // Enable bits against DONE
+    irq_enable_step(2'b00, "INT_ENABLE cleared with DONE at 1");
+    irq_enable_step(2'b10, "INT_ENABLE.ERROR alone with DONE at 1");
+    irq_enable_step(2'b01, "INT_ENABLE.DONE set with DONE already 1");
+    irq_control_step(CMD_CLEAR_DONE, "CLEAR_DONE of the only source");
+
+    // LOAD_FRAME from a beat at an even and an odd edge
+    irq_enable_step(2'b10, "INT_ENABLE.ERROR with ERROR at 0");
+    irq_frame_error(0, "LOAD_FRAME after a load beat at an even edge");
+    irq_control_step(CMD_CLEAR_ERROR, "CLEAR_ERROR of the only source");
+    irq_frame_error(1, "LOAD_FRAME after a load beat at an odd edge");
+    irq_enable_step(2'b01, "INT_ENABLE.DONE alone with ERROR at 1");
+    irq_enable_step(2'b10, "INT_ENABLE.ERROR set with ERROR already 1");
+    irq_enable_step(2'b01, "INT_ENABLE.DONE alone again");
+
+    // DONE with the match beat taken at an odd edge, ERROR set but not enabled
+    irq_run_to_match("decapsulation 2");
+    irq_take_match(1, "DONE set after a match beat at an odd edge");
+    check_status("DONE and LOAD_FRAME");
+
+    // DONE and ERROR both enabled, cleared one after the other, in both orders
+    irq_enable_step(2'b11, "both enable bits with DONE and ERROR at 1");
+    irq_control_step(CMD_CLEAR_DONE, "CLEAR_DONE while ERROR holds axil_irq");
+    irq_control_step(CMD_CLEAR_ERROR, "CLEAR_ERROR of the last source");
+    irq_frame_error(0, "LOAD_FRAME with both enable bits");
+    irq_run_to_match("decapsulation 3");
+    irq_take_match(0, "DONE set while ERROR holds axil_irq");
+    irq_control_step(CMD_CLEAR_ERROR, "CLEAR_ERROR while DONE holds axil_irq");
+    irq_frame_error(1, "LOAD_FRAME with DONE already 1");
+    irq_control_step(CMD_CLEAR_DONE | CMD_CLEAR_ERROR, "CLEAR_DONE and CLEAR_ERROR in one write");
+    check_status("DONE and ERROR cleared together");
+
+    // CLEAR_DONE meets the match beat, and START clears DONE after each DONE that survives
+    irq_enable_step(2'b01, "INT_ENABLE.DONE alone");
+    irq_clear_race();
+    check_status("after the CLEAR_DONE sweep");
+
+    // Register-file reset alone
+    irq_register_reset();
+    irq_reset_meets_write();
+
+    // Core reset alone, from both phases of axi_clk
+    irq_enable_step(2'b11, "both enable bits with DONE at 1");
+    irq_frame_error(1, "LOAD_FRAME with DONE already 1");
+    irq_core_reset(1, "core reset from an odd edge");
+    irq_frame_error(1, "LOAD_FRAME after a core reset");
+    irq_core_reset(0, "core reset from an even edge");
+
+    // INT_ENABLE takes writes while the core is in reset
+    progress("INT_ENABLE written during a long core reset");
+    fork
+      core_reset(60);
+      begin
+        wait_cycles(10);
+        write_int_enable(REG_INT_ENABLE, 32'h2, 4'b0001, "write during a core reset");
+        check_int_enable(REG_INT_ENABLE, 32'h2, "written during a core reset");
+        write_control(CMD_CLEAR_ERROR, 4'b0001, SLVERR, "CLEAR_ERROR during a core reset");
+      end
+    join
+    wait_cycles(8);
+    check_int_enable(REG_INT_ENABLE, 32'h2, "after the long core reset");
+    irq_frame_error(0, "LOAD_FRAME after the long core reset");
+    irq_control_step(CMD_CLEAR_ERROR, "CLEAR_ERROR after the long core reset");
+
+    // Figures
+    if (irq_figure[IRQ_SET] == IRQ_UNMEASURED || irq_figure[IRQ_CLEAR] == IRQ_UNMEASURED || irq_figure[IRQ_ENABLE] == IRQ_UNMEASURED) begin
+      fail("an interrupt latency was not measured");
+    end else begin
+      $display("FIGURE irq_set_cycles %0d", irq_figure[IRQ_SET]);
+      $display("FIGURE irq_clear_cycles %0d", irq_figure[IRQ_CLEAR]);
+      $display("FIGURE irq_enable_cycles %0d", irq_figure[IRQ_ENABLE]);
+    end
+  endtask
+
+  // WAIT_INDEX interrupt
+
+  // First axi_clk edge after a core_clk edge
+  function automatic longint next_axi_edge(longint edge_number);
+    return edge_number + 2 - (edge_number % 2);
+  endfunction
+
+  // Record a change that a source moving at source_edge caused, seen by the bench at seen_edge
+  function automatic void note_source(int figure, string what, longint source_edge, longint seen_edge);
+    note_latency(figure, what, (seen_edge - 2 - (source_edge - (source_edge % 2))) / 2);
+  endfunction
+
+  // Compare the changes of axil_irq since the last mark with the edges where the bench must see them
+  function automatic bit expect_irq_edges(string what, longint expected [$]);
+    string seen;
+    bit same;
+    seen = "";
+    foreach (irq_change_edges[i]) begin
+      seen = {seen, $sformatf(" %0d", irq_change_edges[i])};
+    end
+    same = (irq_change_edges.size() == expected.size());
+    foreach (expected[i]) begin
+      if (same && irq_change_edges[i] != expected[i]) begin
+        same = 1'b0;
+      end
+    end
+    if (!same) begin
+      fail($sformatf("%s: axil_irq changed from %b at edges%s, expected %0d changes from edge %0d", what, irq_mark_level,
+                     seen, expected.size(), (expected.size() > 0) ? expected[0] : -1));
+    end
+    return same;
+  endfunction
+
+  // Print the verdict of one case
+  function automatic void case_verdict(string what, int failures_before);
+    if (failures == failures_before) begin
+      progress($sformatf("%s: checks passed", what));
+    end else begin
+      progress($sformatf("%s: %0d checks failed", what, failures - failures_before));
+    end
+  endfunction
+
+  // Wait until the match beat of the running decapsulation has been taken
+  task automatic wait_for_idle_phase(input string what);
+    int waited;
+    waited = 0;
+    while (model_phase != PHASE_IDLE && waited < MESSAGE_TIMEOUT + MATCH_TIMEOUT) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (model_phase != PHASE_IDLE) begin
+      fail($sformatf("%s: no match beat", what));
+    end else if (match_data[0] !== case_expect[1][0]) begin
+      fail($sformatf("%s: match is %0d, expected %0d", what, match_data[0], case_expect[1][0]));
+    end
+  endtask
+
+  // Start a decapsulation and wait until the m' beat has been taken
+  task automatic start_to_wait(input string what);
+    result_ready_mode = 0;
+    write_control(CMD_START, 4'b0001, OKAY, {what, ": START"});
+    wait_for_wait_phase();
+    wait_cycles(12);
+  endtask
+
+  // Offer the last beat of e at the given edge, which ends WAIT at the edge after it
+  task automatic send_last_index_at(input longint edge_number);
+    while (kem_tb_pkg::core_edge < edge_number) begin
+      @(negedge core_clk);
+    end
+    idx_tvalid = 1'b1;
+    idx_tdata = case_e[R_BEATS - 1];
+    idx_tdest = 2'd2;
+    idx_tlast = 1'b1;
+    @(posedge core_clk);
+    if (idx_tready !== 1'b1 || kem_tb_pkg::core_edge != edge_number) begin
+      fail($sformatf("bench error: last index beat not taken at edge %0d", edge_number));
+    end
+    @(negedge core_clk);
+    idx_tvalid = 1'b0;
+  endtask
+
+  // Bit 2 of INT_ENABLE and the bits above it
+  task automatic irq_wait_fields();
+    string what;
+    int failures_before;
+    what = "INT_ENABLE.WAIT_INDEX read back";
+    failures_before = failures;
+    progress(what);
+    check_int_enable(REG_INT_ENABLE, 32'h0, "after reset");
+    write_int_enable(REG_INT_ENABLE, 32'hFFFF_FFFF, 4'hF, "all ones");
+    check_int_enable(REG_INT_ENABLE, 32'h7, "bits 31:3 after a write of all ones");
+    for (int low = 1; low < 4; low++) begin
+      check_int_enable(REG_INT_ENABLE + 8'(low), 32'h7, "read with address bits 1:0 set");
+    end
+    write_int_enable(REG_INT_ENABLE, 32'hFFFF_FFFB, 4'b0001, "bit 2 cleared");
+    check_int_enable(REG_INT_ENABLE, 32'h3, "after a write with bit 2 at 0");
+    write_int_enable(REG_INT_ENABLE, 32'h4, 4'b0001, "bit 2 alone");
+    check_int_enable(REG_INT_ENABLE, 32'h4, "after a write of bit 2 alone");
+    write_int_enable(REG_INT_ENABLE, 32'h0, 4'b1110, "wstrb[0] at 0");
+    check_int_enable(REG_INT_ENABLE, 32'h4, "after a write with wstrb[0] at 0");
+    write_int_enable(REG_INT_ENABLE, 32'hFFFF_FFF8, 4'b0001, "bits 31:3 alone");
+    check_int_enable(REG_INT_ENABLE, 32'h0, "after a write of bits 31:3 alone");
+    case_verdict(what, failures_before);
+  endtask
+
+  // DONE and WAIT_INDEX enabled over a whole decapsulation: axil_irq rises for WAIT, falls with
+  // the last index vector and rises again for DONE
+  task automatic irq_wait_whole_run();
+    longint expected [$];
+    longint wait_set_edge;
+    longint wait_clear_edge;
+    longint done_edge;
+    string what;
+    int failures_before;
+    what = "DONE and WAIT_INDEX enabled over a decapsulation";
+    failures_before = failures;
+    progress(what);
+    irq_enable_step(3'b101, "INT_ENABLE.DONE and WAIT_INDEX with no source set");
+    irq_mark();
+    start_to_wait(what);
+    plan_case_indices();
+    send_index_plan(4);
+    wait_for_idle_phase(what);
+    wait_cycles(12);
+
+    // WAIT_INDEX is set at the edge after the m' beat and cleared at the edge after the last index beat
+    wait_set_edge = message_accept_edge + 1;
+    wait_clear_edge = wait_end_edge + 1;
+    done_edge = match_accept_edge + 1;
+    expected.push_back(next_axi_edge(wait_set_edge) + 2);
+    expected.push_back(next_axi_edge(wait_clear_edge) + 2);
+    expected.push_back(next_axi_edge(done_edge) + 2);
+    if (expect_irq_edges(what, expected)) begin
+      note_source(IRQ_WAIT_SET, {what, ": WAIT_INDEX set"}, wait_set_edge, irq_change_edges[0]);
+      note_source(IRQ_WAIT_CLEAR, {what, ": WAIT_INDEX cleared"}, wait_clear_edge, irq_change_edges[1]);
+      note_source(IRQ_SET, {what, ": DONE set"}, done_edge, irq_change_edges[2]);
+    end
+    check_status({what, ": DONE"});
+    irq_control_step(CMD_CLEAR_DONE, "CLEAR_DONE after the decapsulation");
+    case_verdict(what, failures_before);
+  endtask
+
+  // Bit 2 written while WAIT_INDEX is already 1
+  task automatic irq_wait_enable_in_wait();
+    longint expected [$];
+    string what;
+    int failures_before;
+    what = "INT_ENABLE.WAIT_INDEX written in WAIT";
+    failures_before = failures;
+    progress(what);
+    irq_enable_step(3'b001, "INT_ENABLE.DONE alone before START");
+    irq_mark();
+    start_to_wait(what);
+    expect_irq_still({what, ": WAIT with bit 2 at 0"});
+    irq_enable_step(3'b101, "INT_ENABLE.WAIT_INDEX set with WAIT_INDEX already 1");
+    irq_enable_step(3'b001, "INT_ENABLE.WAIT_INDEX cleared in WAIT");
+    irq_enable_step(3'b110, "INT_ENABLE.WAIT_INDEX and ERROR set in WAIT");
+    check_int_enable(REG_INT_ENABLE, 32'h6, {what, ": read back in WAIT"});
+    check_status({what, ": WAIT_INDEX"});
+
+    // The last index vector clears the only enabled source
+    irq_mark();
+    plan_case_indices();
+    send_index_plan(4);
+    wait_for_idle_phase(what);
+    wait_cycles(12);
+    expected.delete();
+    expected.push_back(next_axi_edge(wait_end_edge + 1) + 2);
+    if (expect_irq_edges({what, ": last index vector"}, expected)) begin
+      note_source(IRQ_WAIT_CLEAR, {what, ": WAIT_INDEX cleared"}, wait_end_edge + 1, irq_change_edges[0]);
+    end
+    irq_control_step(CMD_CLEAR_DONE, "CLEAR_DONE with DONE not enabled");
+    case_verdict(what, failures_before);
+  endtask
+
+  // An INT_ENABLE write that clears bit 2 against the last index beat. WAIT_INDEX falls from two
+  // core cycles before the edge that raises the response to three after it, and axil_irq falls
+  // once, at the first axi_clk edge after the earlier of the two.
+  task automatic irq_wait_race();
+    logic [1:0] response;
+    bit dropped;
+    longint path;
+    longint taken_edge;
+    longint target;
+    longint response_update;
+    longint wait_fall;
+    longint first_cause;
+    longint expected [$];
+    string what;
+    int failures_before;
+    failures_before = failures;
+    progress("WAIT_INDEX cleared against an INT_ENABLE write that clears bit 2");
+
+    // Time an INT_ENABLE write from its transfer to its response, with no source set
+    irq_mark();
+    write_int_enable(REG_INT_ENABLE, 32'h4, 4'b0001, "INT_ENABLE.WAIT_INDEX with no source set");
+    path = irq_response_edge - ((irq_address_edge > irq_data_edge) ? irq_address_edge : irq_data_edge);
+    progress($sformatf("INT_ENABLE answered %0d core cycles after its transfer", path));
+    wait_cycles(8);
+
+    for (int step = -2; step <= 3; step++) begin
+      what = $sformatf("INT_ENABLE write clearing bit 2 with WAIT_INDEX cleared %0d core cycles from the response", step);
+      write_int_enable(REG_INT_ENABLE, 32'h4, 4'b0001, "INT_ENABLE.WAIT_INDEX before START");
+      start_to_wait(what);
+      if (axil_irq !== 1'b1) begin
+        fail($sformatf("%s: axil_irq is %b in WAIT", what, axil_irq));
+      end
+
+      // Send all but the last beat of e
+      index_plan.delete();
+      plan_index(0, case_r1, 0, R_BEATS, R_BEATS - 1);
+      plan_index(1, case_r2, 0, R_BEATS, R_BEATS - 1);
+      plan_index(2, case_e, 0, R_BEATS - 1, -1);
+      send_index_plan(4);
+
+      // Place the last beat so that WAIT_INDEX falls step cycles from the response edge
+      irq_mark();
+      fork
+        axi_write(REG_INT_ENABLE, 32'h0, 4'b0001, response, dropped);
+        begin
+          wait (irq_address_edge >= 0 && irq_data_edge >= 0);
+          taken_edge = (irq_address_edge > irq_data_edge) ? irq_address_edge : irq_data_edge;
+          target = taken_edge + path - 3 + step;
+          if (target <= kem_tb_pkg::core_edge) begin
+            fail($sformatf("bench error: %s: edge %0d already passed", what, target));
+          end
+          send_last_index_at(target);
+        end
+      join
+      wait_cycles(12);
+      response_update = irq_response_edge - 2;
+      wait_fall = wait_end_edge + 1;
+      if (dropped || response !== OKAY) begin
+        fail($sformatf("%s: answered %b", what, response));
+      end
+      if (wait_fall - response_update != longint'(step)) begin
+        fail($sformatf("bench error: %s: response at %0d, WAIT_INDEX cleared at %0d", what, irq_response_edge, wait_fall));
+      end
+
+      // Whichever comes first drops axil_irq, and the other one changes nothing
+      first_cause = (wait_fall < response_update) ? wait_fall : response_update;
+      expected.delete();
+      expected.push_back(next_axi_edge(first_cause) + 2);
+      if (expect_irq_edges(what, expected)) begin
+        if (wait_fall <= response_update) begin
+          note_source(IRQ_WAIT_CLEAR, what, wait_fall, irq_change_edges[0]);
+        end else begin
+          note_latency(IRQ_ENABLE, what, (irq_change_edges[0] - irq_response_edge) / 2);
+        end
+      end
+      wait_for_idle_phase(what);
+    end
+    check_int_enable(REG_INT_ENABLE, 32'h0, "after the sweep");
+    check_status("after the sweep");
+    case_verdict("WAIT_INDEX cleared against an INT_ENABLE write that clears bit 2", failures_before);
+  endtask
+
+  // Reset the register file alone in WAIT. INT_ENABLE and axil_irq are cleared, and the engine goes
+  // on waiting for the index vectors.
+  task automatic irq_wait_register_reset();
+    longint expected [$];
+    string what;
+    int failures_before;
+    what = "register-file reset alone in WAIT";
+    failures_before = failures;
+    progress(what);
+    write_int_enable(REG_INT_ENABLE, 32'h4, 4'b0001, "INT_ENABLE.WAIT_INDEX before START");
+    irq_mark();
+    start_to_wait(what);
+    expected.push_back(next_axi_edge(message_accept_edge + 1) + 2);
+    if (expect_irq_edges({what, ": WAIT_INDEX set"}, expected)) begin
+      note_source(IRQ_WAIT_SET, {what, ": WAIT_INDEX set"}, message_accept_edge + 1, irq_change_edges[0]);
+    end
+
+    // Reset in the middle of r1
+    index_plan.delete();
+    plan_index(0, case_r1, 0, 10, -1);
+    send_index_plan(4);
+    irq_mark();
+    axi_reset(AXI_RESET_CYCLES);
+    wait_cycles(12);
+    if (expect_irq_change(what, 1'b0) && irq_change_edge != axi_reset_low_edge + 6) begin
+      fail($sformatf("%s: reset from edge %0d, axil_irq seen low from edge %0d, expected %0d", what, axi_reset_low_edge,
+                     irq_change_edge, axi_reset_low_edge + 6));
+    end
+    irq_mark();
+    wait_cycles(40);
+    check_int_enable(REG_INT_ENABLE, 32'h0, {what, ": INT_ENABLE cleared"});
+    check_status({what, ": engine still in WAIT"});
+    expect_irq_still({what, ": until INT_ENABLE is written"});
+
+    // Enable WAIT_INDEX again, then finish the decapsulation
+    irq_enable_step(3'b100, "INT_ENABLE.WAIT_INDEX set again after the reset");
+    irq_mark();
+    index_plan.delete();
+    plan_index(0, case_r1, 10, R_BEATS - 10, R_BEATS - 1);
+    plan_index(1, case_r2, 0, R_BEATS, R_BEATS - 1);
+    plan_index(2, case_e, 0, R_BEATS, R_BEATS - 1);
+    send_index_plan(4);
+    wait_for_idle_phase(what);
+    wait_cycles(12);
+    expected.delete();
+    expected.push_back(next_axi_edge(wait_end_edge + 1) + 2);
+    void'(expect_irq_edges({what, ": last index vector after the reset"}, expected));
+    check_status({what, ": decapsulation finished"});
+    case_verdict(what, failures_before);
+  endtask
+
+  // Reset the core alone in WAIT from an edge of the given parity, then load every vector again
+  task automatic irq_wait_core_reset(input int parity);
+    longint first_edge;
+    string what;
+    int failures_before;
+    what = (parity == 0) ? "core reset in WAIT from an even edge" : "core reset in WAIT from an odd edge";
+    failures_before = failures;
+    progress(what);
+    write_int_enable(REG_INT_ENABLE, 32'h6, 4'b0001, "INT_ENABLE.ERROR and WAIT_INDEX before START");
+    start_to_wait(what);
+    if (axil_irq !== 1'b1) begin
+      fail($sformatf("%s: axil_irq is %b in WAIT", what, axil_irq));
+    end
+    index_plan.delete();
+    plan_index(0, case_r1, 0, 10, -1);
+    send_index_plan(4);
+    irq_core_reset(parity, what);
+    load_key();
+    load_ciphertext(first_edge);
+    case_verdict(what, failures_before);
+  endtask
+
+  task automatic test_irq_wait();
+    longint first_edge;
+    read_case("honest_0");
+    irq_wait_fields();
+    load_key();
+    load_ciphertext(first_edge);
+    irq_wait_whole_run();
+    irq_wait_enable_in_wait();
+    irq_wait_race();
+    irq_wait_register_reset();
+    irq_wait_core_reset(1);
+    irq_wait_core_reset(0);
+
+    // Figures
+    if (irq_figure[IRQ_WAIT_SET] == IRQ_UNMEASURED || irq_figure[IRQ_WAIT_CLEAR] == IRQ_UNMEASURED) begin
+      fail("a WAIT_INDEX latency was not measured");
+    end else begin
+      $display("FIGURE irq_wait_set_cycles %0d", irq_figure[IRQ_WAIT_SET]);
+      $display("FIGURE irq_wait_clear_cycles %0d", irq_figure[IRQ_WAIT_CLEAR]);
+    end
+  endtask
+
   // Main
 
   initial begin
@@ -3296,6 +4765,7 @@ module tiber_kem_tb;
     test_name = test;
     #1;
     classify_instances();
+    power_up();
     reset_both();
     progress("reset done");
     case (test)
@@ -3309,9 +4779,15 @@ module tiber_kem_tb;
       "resets": test_resets();
       "phases": test_phases();
       "csr": test_csr();
+      "irq": test_irq();
+      "irq_wait": test_irq_wait();
       default: fail($sformatf("unknown test %s", test));
     endcase
     wait_cycles(20);
+    progress($sformatf("axil_irq compared with the model at %0d axi_clk edges", irq_compared));
+    if (irq_compared == 0) begin
+      fail("axil_irq was never compared with the model");
+    end
     if (failures == 0) begin
       $display("[%s] edge %0d: all checks passed", test_name, kem_tb_pkg::core_edge);
       $display("BENCH PASS");
