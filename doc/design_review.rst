@@ -327,3 +327,55 @@ records the change.
      - Both checks run on release 1.2's final database and extraction, and the ECO times both modes at SS, TT and
        FF before and after the change.
      - make eco12-vt-share and make eco12-bus-plan-check; reports/eco12_summary.txt
+
+Release 2.0: the CONTROL handshake at the reset edges
+-----------------------------------------------------
+
+Rows H-1 and H-2 are the two faults of the CONTROL handshake that releases 1.0 to 1.2 carry, and rows H-3 to H-5
+come from reading the mend once against the requirements, the Interface specification and the RTL, with the
+sweeps simulated at the top level from random start states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H-1
+     - Both resets at minimum length from a random power-up state, the core reset ending first (core_rst_n low at
+       edges 1 and 2, axi_rst_n at axi_clk edges 2 and 4). The sequencer runs from edge 5 while the register file
+       holds its power-up state until edge 6, takes a random cmd_req and decides a command nobody wrote, so
+       ld_tready drops for two cycles.
+     - serious
+     - kem_ctrl takes no request while the register file's region reset is asserted.
+     - The power-up check at the start of every bench run, from start states that show the fault before the mend
+   * - H-2
+     - A CONTROL write decided at edge E + 1 of a core reset (handshake at H, E = H + 8) takes effect, and the
+       register file, seeing the acknowledge and the core reset at the same edge, answers SLVERR.
+     - serious
+     - kem_csr answers an acknowledged request before it looks at the core reset.
+     - ``+test=resets``: CLEAR_ERROR and START against a core reset from H + 4 to H + 12
+   * - H-3
+     - The mend still lets the sequencer take a random command when the register file's reset starts after the
+       core's ends (core_rst_n low at edges 2 and 3, axi_rst_n at axi_clk edges 4 and 6): the region reset flop
+       itself still holds its power-up value at edge 6.
+     - moderate
+     - The Interface specification (Resets) states the power-up rule: axi_rst_n is first sampled low no later than
+       edge R - 1 of core_rst_n. The bench's power-up sequence lies inside it.
+     - The power-up check (inside the rule); outside it the block's behaviour is not specified
+   * - H-4
+     - The specification said a core reset lets the register file answer a pending CONTROL write with SLVERR, but
+       after the mend a write decided at E + 1 gets OKAY while STATUS.CORE_RESET already reads 1.
+     - minor
+     - The Interface specification (Resets and Registers) states which writes are refused.
+     - ``+test=resets``
+   * - H-5
+     - The mend adds a path from the register file's region reset flop (axi_clk) to the sequencer's command
+       registers (core_clk). An exception on it would leave it untimed.
+     - minor
+     - None needed: the constraints hold no exception between the clocks, so it is timed as a synchronous path of
+       one core_clk period, as cmd_req is.
+     - Sign-off timing and the exceptions check

@@ -1,12 +1,53 @@
 Integration notes
 =================
 
-tiber-kem is delivered as one flat hard block of 325.62 x 233.01 um in ASAP7, with 1,000 signal pins on its four
+tiber-kem is delivered as one flat hard block of 325.62 x 233.01 um in ASAP7, with 1,001 signal pins on its four
 edges and its supply pins on M9. It runs on core_clk at 888.9 ps (1.125 GHz) and on axi_clk at half that rate. Each
 data port meets a register next to its pins. The feedthrough of the key-store DMA crosses the block from west to
-east in two register stages. The neighbours on those two edges abut the block and must match its pin order. Figures
-in these notes come from run r13, the run of release 1.0, where they name no other run; the pins, scan chains and
-power grid have not changed since r06, and the figures that name r06 were read again on r13 where they say so.
+east in two register stages. The neighbours on those two edges abut the block and must match its pin order.
+
+Release 2.0 is laid out anew from the RTL and is not yet signed off. Outline, pins, power grid and budgets are
+those of release 1.1, except that axil_irq now sits at x 124.044 um, one pitch east of scan_out[15] (124.032 um
+in 1.1 and 1.2). The scan chains are restitched (Scan). Figures of the clock tree, the views and the build times
+in these notes still come from run r13, the run of release 1.0, where they name no other run, and will be measured
+again on release 2.0's routed database.
+
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 48 30
+
+   * - Release
+     - Commit
+     - Content
+     - State
+   * - 1.0
+     - b6f6789
+     - The block as specified
+     - Signed off (r13)
+   * - 1.1
+     - 056d6cf
+     - axil_irq, INT_ENABLE bits 1:0 and spare cells, by functional ECO on 1.0's database
+     - Signed off (r15)
+   * - 1.2
+     - ced2dd2
+     - INT_ENABLE bit 2 (WAIT_INDEX), by metal-only ECO on 1.1's spare cells
+     - Record run passed (r16), not released
+   * - 2.0
+     - main
+     - The RTL of 1.2 with the two handshake mends below, laid out anew with its own spare cells
+     - Layout in progress (r18)
+
+Releases 1.0 to 1.2 carry two faults of the CONTROL handshake, which release 2.0 mends:
+
+- After power-up the sequencer can decide a command from the register file's power-up state, which drops ld_tready
+  for two cycles, when both resets are applied together. With those releases, start axi_rst_n so that it is first
+  sampled low at least three core_clk edges before the first edge at which core_rst_n is sampled high.
+- A CONTROL write decided in the core_clk cycle before a core reset clears the core takes effect but is answered
+  SLVERR. With those releases, do not assert core_rst_n while a CONTROL write is outstanding, or read STATUS and
+  ERROR after a SLVERR that came with a core reset.
 
 Pins
 ----
@@ -51,10 +92,10 @@ r06 and follow the pin order of the floorplan script; the LEF abstract of r13 gi
      - scan_in[0] to scan_in[15], scan_en, axi_rst_n, axil_awaddr[0] to [7], axil_awvalid, axil_awready,
        axil_wdata[0] to [31], axil_wstrb[0] to [3], axil_wvalid, axil_wready, axil_bresp[0] to [1], axil_bvalid,
        axil_bready, axil_araddr[0] to [7], axil_arvalid, axil_arready, axil_rdata[0] to [31], axil_rresp[0] to [1],
-       axil_rvalid, axil_rready, axi_clk, core_clk, core_rst_n, scan_out[0] to scan_out[15] (135 pins)
+       axil_rvalid, axil_rready, axi_clk, core_clk, core_rst_n, scan_out[0] to scan_out[15], axil_irq (136 pins)
      - M5
      - 0.288
-     - x 85.164 to 123.756
+     - x 85.164 to 124.044
 
 The feedthrough pins sit bit for bit at the same heights on both edges, centred on the north macro row. The DMA side
 on the west edge must drive feedthrough bit k at the height given below, and the hash-engine side on the east edge
@@ -167,12 +208,16 @@ interface specification (Resets) gives the handshakes edge by edge.
    * - core_rst_n
      - core_clk
      - 2 core_clk cycles
-     - The engine, the stream interfaces, all VALID bits, BUSY, DONE, MATCH and ERROR. The memories keep their
-       contents, but every vector must be loaded again.
+     - The engine, the stream interfaces, all VALID bits, BUSY, DONE, MATCH, ERROR and CYCLES. The memories keep
+       their contents, but every vector must be loaded again.
    * - axi_rst_n
      - axi_clk
      - 2 axi_clk cycles
      - The register file only. A transaction in progress is dropped without a response.
+
+After power-up, axi_rst_n must be first sampled low no later than the last core_clk edge at which core_rst_n is
+sampled low, as the interface specification (Resets) states. Asserting both resets from power-on with axi_clk
+running meets it.
 
 The feedthrough has no reset. Its two stages are flushed by ft_in_valid, which the DMA must hold at 0 for at least
 two core_clk cycles while it is in reset.
@@ -189,24 +234,24 @@ test enable on scan_en and run the gated clocks while you shift. The constraints
    :header-rows: 1
 
    * - Chains
-     - Flip-flops per chain (r06 and r13)
+     - Flip-flops per chain (release 2.0, r18)
      - Clock
      - At scan_out
-   * - 0 to 2 and 4 to 10
+   * - 0 to 3 and 5 to 14
      - 910
      - core_clk
      - The bit shifted in
-   * - 3
-     - 829, the lockup latch scan_lockup_3, then 81
+   * - 4
+     - 825, the lockup latch scan_lockup_4, then 85
      - core_clk, then axi_clk
      - The bit shifted in
-   * - 11 to 15
+   * - 15
      - 909
      - core_clk
      - The inverse of the bit shifted in
 
 The scan flip-flops (SDFH) have an inverted output only, so a chain of odd length inverts. A bit appears at scan_out
-after as many shift cycles as its chain has flip-flops. The lockup latch of chain 3 is open while core_clk is low.
+after as many shift cycles as its chain has flip-flops. The lockup latch of chain 4 is open while core_clk is low.
 It passes the last core_clk bit to the axi_clk flip-flops half a cycle later, without adding a shift cycle or
 inverting. The scan stage of the flow lists each chain in order in its reports.
 

@@ -485,38 +485,29 @@ registers. A pair is 2 x 16.72 + 15 = 48.4 um wide.
      - 265
    * - South
      - AXI4-Lite, clocks, resets, scan
-     - 135 (136 in release 1.1, with axil_irq after scan_out[15])
+     - 136, axil_irq last, after scan_out[15]
 
 The east edge is the densest, at 0.5 um of edge a pin. Signals use M1 to M7. The grid is a mesh on M8 and M9 joined
 to the rails and to each macro's M4 supply straps through M5 to M7, with the block's supply pins on M9 (see Power
 grid).
 
-Spare cells (release 1.1)
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Spare cells
+~~~~~~~~~~~
 
-Release 1.1 adds spare cells for later metal-only changes, placed by its ECO on release 1.0's routed database. A
-fix after tape-out can then change only wires and vias, using gates that are already in the base layers. The spares
-stand in 57 clusters of ten cells: a NAND2, a NOR2, an inverter, a BUFx2 and a BUFx4, an AOI21, an OAI21, an XOR2,
-an SDFHx1 (the scan flop of the chains) and the TIELO cell that ties every input of the cluster, the flop's clock,
-scan enable and scan input included. Their outputs are open, and no spare is on the clock tree or in a scan chain.
-The 570 cells take 68.1 um2, 0.4% of the cell area.
+Spare cells allow later metal-only changes: a fix after tape-out can then change only wires and vias, using gates
+that are already in the base layers. The spares stand in 57 clusters of ten cells: a NAND2, a NOR2, an inverter, a
+BUFx2 and a BUFx4, an AOI21, an OAI21, an XOR2, an SDFHx1 (the scan flop of the chains) and the TIELO cell that
+ties every input of the cluster, the flop's clock, scan enable and scan input included. Their outputs are open, and
+no spare is on the clock tree or in a scan chain. The 570 cells take 68.1 um2, 0.4% of the cell area. The clock-tree
+stage adds them (flow/spares.tcl) before it builds the tree, and the final stage lists each one with its cluster,
+cell, instance name and place in reports/spares.txt, the input of a later metal-only ECO.
 
 The clusters stand on a grid of 9 x 6 points, 36.1 um apart east-west and 38.7 um north-south, which puts every
-point of the cell area within 40 um (Manhattan distance, about the routed length of a metal-only connection) of a
-cluster. Of the 54 grid points, 17 fall on a macro and move to the nearest cell row, in the bank channels or at
-the row ends, and three clusters fill gaps that the grid leaves at the die edges. The farthest cell area is 39.4 um
-from a cluster. eco/spares.txt lists every spare with its cluster, cell, instance name and place, and is the input
-of a later metal-only ECO. It is written by the ECO's placement stage.
-
-Spare cells used by release 1.2
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.2 is the first change made on the spares, in metal alone (runs/r16.rst). It uses 10 of them: the flop,
-inverter, OAI21 and AOI21 of spare_02 west of acc_a1, the NOR2, AOI21 and inverter of spare_54 under acc_a0's south
-end, and the NOR2, AOI21 and inverter of spare_03 east of acc_a1. The tie cells of those clusters still hold every
-unused input. The distance measure above proved optimistic beside the macros, because the SRAMs block M1 to M4: the
-nearest cluster by distance can be much farther by routed length, so the clusters were chosen by routed length with
-the macros blocking, and the stubs of the change are 10 to 37 um long. eco/1_2/spares.txt lists the 560 spares left.
+point of the cell area within 40 um (Manhattan distance) of a cluster. Of the 54 grid points, 17 fall on a macro and
+move to the nearest cell row, in the bank channels or at the row ends, and three clusters fill gaps that the grid
+leaves at the die edges. The farthest cell area is 39.4 um from a cluster. Distance is optimistic beside the
+macros, because the SRAMs block M1 to M4, so a change must choose its clusters by routed length with the macros
+blocking, as release 1.2's metal-only change did (runs/r16.rst).
 
 Power grid
 ----------
@@ -725,7 +716,7 @@ power of the flops is counted with the registers.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 16bb9c0, the RTL of runs r04 to r06, and rtl/ has not changed since. The first
+The RTL was frozen at commit 16bb9c0, the RTL of runs r04 to r06, for release 1.0. The first
 sign-off runs asked for no RTL change: their misses are in timing, the clock tree and the power grid, and the
 bench fault that gatesim found was in the bench. From here on an RTL change needs a reason from a report, a review
 or a failing test, and is listed in this section with that reason.
@@ -739,10 +730,18 @@ or a failing test, and is listed in this section with that reason.
      - Reason
    * - 1.1
      - kem_csr and tiber_kem: output axil_irq, register INT_ENABLE at 0x14 (write decode, read multiplexer, two
-       enable flops and the interrupt flop). Made as the patch eco/rtl.patch, which make applies to a copy, so that
-       rtl/ keeps release 1.0's RTL and make rebuilds 1.0's database.
+       enable flops and the interrupt flop), made as the patch eco/rtl.patch on release 1.0's RTL.
      - The interrupt requirement of release 1.1: the processor waits for DONE or an error without polling STATUS
        (Interface specification, section Interrupt).
+   * - 1.2
+     - kem_csr: INT_ENABLE bit 2 and WAIT_INDEX as a third interrupt source, made as the patch eco/1_2/rtl.patch
+       and mapped onto spare cells.
+     - The processor also waits for the engine's request for the index vectors.
+   * - 2.0
+     - rtl/ takes both patches. kem_ctrl takes no CONTROL request while the register file's region reset is
+       asserted, and kem_csr answers an acknowledged request before it looks at the core reset.
+     - Two faults of the CONTROL handshake at the reset edges (doc/design_review.rst, rows H-1 and H-2). The block is
+       laid out anew from rtl/, so the patches of releases 1.1 and 1.2 leave the build.
 
 The outline is fixed with the RTL:
 

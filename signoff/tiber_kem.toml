@@ -39,11 +39,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the 16 chains stitched by location after placement"
 
-# lockup latch where chain 3 passes from core_clk to axi_clk flops
+# lockup latch where chain 4 passes from core_clk to axi_clk flops
 [[allow]]
 what = "latch"
-names = ["scan_lockup_3"]
-reason = "a negative-level latch holds the last core_clk bit of chain 3 for the axi_clk flops that follow it in shift"
+names = ["scan_lockup_4"]
+reason = "a negative-level latch holds the last core_clk bit of chain 4 for the axi_clk flops that follow it in shift"
 
 # register file inputs that the register map leaves unused
 [[allow]]
