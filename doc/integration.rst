@@ -424,11 +424,11 @@ build/eco_1_2/views.
 Building
 --------
 
-Each stage of the flow and of both ECOs runs again only when the content of its inputs changes: its scripts, the
-RTL and SDC that it reads, the values it runs with (thread counts among them) and the outputs of the stages before
-it. Each stage writes a stamp with these hashes (build/flow/stamps, build/eco/flow/stamps and
-build/eco_1_2/flow/stamps), and make flow-status, eco-status and eco12-status show which stages a build would run.
-The views' rules go by file dates, so a build folder restored under a new checkout writes the views again.
+Each stage of the flow runs again only when the content of its inputs changes: its scripts, the RTL and SDC that it
+reads, the values it runs with (thread counts among them) and the outputs of the stages before it. Each stage
+writes a stamp with these hashes in build/flow/stamps, and make flow-status shows which stages a build would run.
+The views' rules go by file dates, so a build folder restored under a new checkout writes the views again. The ECO
+builds of releases 1.1 and 1.2 run at commit ced2dd2 (make eco, eco-views, eco12, eco12-views there).
 
 .. list-table::
    :header-rows: 1
@@ -436,17 +436,14 @@ The views' rules go by file dates, so a build folder restored under a new checko
 
    * - Build
      - Stages and times
-   * - Release 1.0 (make final, make views)
-     - Synthesis to the post-route repair took 3 h 46 min in r13 (4 threads up to scan stitching, 12 from the clock
-       tree on), the repair stage 81 min and the fix stage 51 min on 8 threads, the final stage 6 min, the views about
-       13 min. Detailed routing needs 37 GB and the repair's reroute 45 GB (runs/r13.rst)
-   * - Release 1.1 (make eco, make eco-views)
-     - About 75 minutes in r14, 55 of them in detailed routing of the changed nets (runs/r14.rst)
-   * - Release 1.2 (make eco12, make eco12-views)
-     - About 20 minutes in r16: synthesis 4.5 min, map, stub routing and merge 8.5 min, final database and the
-       timing of both releases 8 min (runs/r16.rst)
+   * - Release 2.0 (make final, make views)
+     - In r18: synthesis 3.2 min, placement 6.0, scan stitching 3.3 (4 threads), the clock tree 9.1, global routing
+       33, detailed routing 65, the post-route repair 77 min (12 threads). Detailed routing needs 37 GB and the
+       repair stage 35 GB or more on 8 threads (runs/r18.rst). In r13 the repair and fix stages took 81 and 51 min,
+       the final stage 6 min and the views about 13 min
    * - Sign-off
-     - Each full sign-off run took 85 to 135 minutes (runs/r13.rst, runs/r15.rst, runs/r16.rst)
+     - Each full sign-off run took 85 to 135 minutes (runs/r13.rst, runs/r15.rst, runs/r16.rst), with 9 to 13 GB
+       of memory
 
 Figures that rest on the SRAM model
 -----------------------------------
@@ -461,6 +458,11 @@ static drop computed at that power (2.00% on VDD, 1.76% on VSS) are therefore es
 
 Open points
 -----------
+
+Release 2.0 is not signed off. Run r18 laid it out up to the repair stage (runs/r18.rst); the fix and final
+stages, the views, the own checks on the routed design and the sign-off command have not run on it, and its
+figures in runs/signoff.csv are still to be recorded. Until then release 1.1 is the last signed-off release, with
+the two handshake faults described under Releases.
 
 Release 1.0 (commit b6f6789) is signed off by run r13: the sign-off command's release run passed in the func and
 shift modes, after a make signoff from an empty build folder whose own checks all passed, and signoff/pending is
@@ -482,8 +484,8 @@ database only (Release 1.1), and the spare cells have not yet served a metal-onl
 routed wire at most) is a measure of distance, not of a routed change.
 
 Release 1.2 is built by run r16 but not released: its `--record` sign-off run passed (runs/r16.rst), and the
-`--release` run on the commit that carries the record has not been made, nor one make signoff of all three releases
-together. The points above hold for it too. Beyond them, the record run ran without the [[rebuilt]] entries of the
+`--release` run on commit ced2dd2 passed 17 checks before the end of its session stopped it (runs/r17.rst). One
+make signoff of all three releases together has not passed as a whole. The points above hold for it too. Beyond them, the record run ran without the [[rebuilt]] entries of the
 1.2 views, which were rebuilt beside it; the router does not check corner spacing against held wiring, so the
 route stage relies on the router's own checker over the area of the change and on blockages, and the sign-off drc
 sampled 159 of the die's 792 windows.

@@ -4,71 +4,65 @@ tiber-kem is the HQC-1 decapsulation engine of a post-quantum security processor
 1.125 GHz with 18 SRAM macros. It takes the public key, the secret support and a ciphertext on a 128-bit load
 stream, decodes m' (Reed-Muller by Hadamard transform, Reed-Solomon by a 31-element Berlekamp-Massey solver and
 Chien search), hands m' to the hash engine, takes back the supports r1, r2 and e, re-encrypts and returns one match
-bit. Control is an AXI4-Lite register file at half the core clock, with an interrupt output from release 1.1 on. The
-block also carries the key-store DMA's 265-bit feedthrough in two register stages.
+bit. Control is an AXI4-Lite register file at half the core clock, with an interrupt output. The block also carries
+the key-store DMA's 265-bit feedthrough in two register stages.
 
 ![Routed layout of release 1.0, run r13](runs/layout.png)
 
 The routed layout of release 1.0 (run r13): the 18 SRAM macros named by bank, the standard cells coloured by unit,
-and every eighth bit of the feedthrough and of the bank-to-lane read buses. runs/layout_1_1.png marks the cells of
-release 1.1 and the spare clusters, and runs/layout_1_2.png shows the wiring of release 1.2.
+and every eighth bit of the feedthrough and of the bank-to-lane read buses. runs/layout_2_0.png shows release 2.0
+after its post-route repair stage (run r18), with the spare clusters.
+
+## Status
+
+The design in this commit is release 2.0: the RTL of release 1.2 (the interrupt output axil_irq and INT_ENABLE with
+DONE, ERROR and WAIT_INDEX) with two mends of the CONTROL handshake at the reset edges, laid out anew from rtl/ with
+570 spare cells. **Release 2.0 is not signed off.** Run r18 built it from an empty build folder through the
+post-route repair stage, with 0 router violations but setup, hold at TT and FF and the core_clk skew still missed.
+The repair stage, which with the fix stage closed those in release 1.0's run r13, was stopped in its second routing
+attempt. The fix and final stages, the views, the own checks and the sign-off runs are still to run.
+
+Releases 1.0 to 1.2 were built from earlier commits and carry both handshake faults: after power-up the sequencer
+can decide a command nobody wrote (ld_tready drops for two cycles), and a CONTROL write decided in the core cycle
+before a core reset takes effect but is answered SLVERR (doc/design_review.rst, rows H-1 and H-2; doc/integration.rst
+says how to avoid both).
+
+| Release | Commit | Built by | Signed off | Change |
+|---|---|---|---|---|
+| 1.0 | b6f6789 | r13 | r13, SIGNOFF PASS with `--release` | The block as specified |
+| 1.1 | 056d6cf | r14 | r15, SIGNOFF PASS with `--release` | axil_irq, INT_ENABLE bits 1:0 and 570 spare cells, as a functional ECO on 1.0's database |
+| 1.2 | ced2dd2 | r16 | not released: record run SIGNOFF PASS (r16), release run stopped unfinished (r17) | INT_ENABLE bit 2 (WAIT_INDEX), as a metal-only ECO on 1.1's spare cells |
+| 2.0 | this commit | r18, through the post-route repair stage | no | Both ECOs folded into rtl/, the two handshake mends, a new layout |
+
+The ECO scripts and patches of releases 1.1 and 1.2 (eco/, eco/1_2/, signoff/tiber_kem_eco.toml and
+signoff/tiber_kem_1_2.toml) stay in the tree for reference. They are no longer part of the build or of CI, and they
+run at commit ced2dd2 (`make eco eco-views eco12 eco12-views` there, on the database of `make final`).
 
 ## Results
 
-Release 1.0's figures come from run r13 (its `--record` sign-off run and the own checks of its `make signoff`),
-and the RTL's from commit 16bb9c0. Release 1.1's come from r14's record run and r15's release run and own checks,
-release 1.2's from r16's record run and own checks (database of commit 99e8ecb's scripts).
+Release 2.0's figures come from run r18: the bench, coverage and mutants on the RTL of commit 8243930, and the
+layout of commit 5786d8e (the same RTL and flow) through the post-route repair stage, timed by the repair stage on
+its own extraction (the flow's reports, not the sign-off command). Release 1.1, the last signed-off release, has the
+figures of runs r13 to r15 (r13 for everything that its ECO left as it was).
 
-| Target | Specification | Measured, release 1.0 (r13) | Release 1.1 (r14) | Release 1.2 (r16) |
-|---|---|---|---|---|
-| Decapsulation cycles at 4 lanes | at most 8,000 | 6,529 in the bench (172,300 per second) | same | same |
-| Bank read address to accumulator write | at most 7 cycles | 7, RTL and final netlist | same | same |
-| Feedthrough, edge to edge | exactly 2 cycles | 2, RTL and final netlist | same | same |
-| Interrupt latencies (axi_clk cycles) | as doc/interface.rst, Interrupt | none in 1.0 | 1 rise, 0 clear, 1 after an enable write | WAIT_INDEX 1 rise, 1 fall; the others as 1.1 |
-| Bench, coverage, mutants, gate-level runs | pass, 90% of lines and branches | 99.4% lines, 98.8% branches, mutants 30 of 30 and 19 of 20 | pass | 99.4% lines, 98.9% branches, mutants 30 of 30 and 19 of 20 |
-| Equivalence, RTL match, crossings, structure | pass | pass | pass | pass; equiv matches the spare flop to INT_ENABLE bit 2 |
-| Cells and outline | about 98,000; 325.62 x 233.01 um | 106,464 routed; 75,873 um2 | 107,085 with 570 spares | 107,085; no cell added, removed, moved or resized |
-| Setup at SS, routed | met in func and shift | +12.5 ps | +10.2 ps | +10.1 ps |
-| Hold at SS / TT / FF | met in func and shift | +14.4 / +10.4 / +10.2 ps | +15.2 / +11.5 / +10.6 ps | +15.2 / +11.5 / +10.6 ps |
-| Port registers near the mean clock arrival | within 44.4 ps | 39.8 ps at SS | 38.6 ps | 38.6 ps |
-| Clock-pin slew at TT | at most 60 ps | 46.4 ps | 46.4 ps | 46.4 ps |
-| core_clk skew at SS / TT / FF | at most 88.9 ps | 82.8 / 57.9 / 51.4 ps | 81.2 / 56.3 / 51.8 ps | 81.3 / 56.3 / 51.8 ps |
-| Slew and capacitance | Liberty and SDC limits | 298.7 of 320 ps; 18.7 of 23.04 fF | met | met (13 of 13 items) |
-| Static IR drop | within 3% | 2.00% VDD, 1.76% VSS | met | 2.00% VDD (power 155.3 mW) |
-| Routing, DRC, LVS | clean | 0 violations; routing, drc, lvs, grid pass | pass | 0 violations; routing, drc, lvs, grid pass |
-| Frozen items against the start | unchanged but listed exceptions | none | 6 of 6 | 18 of 18 with layers V4 to M9 held; 25 nets changed, 0 shapes changed from V4 up |
-| Scan shift | 16 chains | 16 of 16 (chain 3 910 flops) | 16 of 16 (913) | 16 of 16 (914) |
-| SLVT share | at most 35% | 0% | 0% | 0% |
-| Bus plan | doc/bus_plan.rst | 58 of 58 | 58 of 58 | 58 of 58 |
-| Hand-off views | within 5 ps of flat timing | pass at SS, TT and FF | pass | pass (at most 4.6 ps) |
-
-## Releases
-
-**Release 1.0** is commit b6f6789, built and signed off by run r13 (`make signoff` from an empty build folder,
-then `signoff run signoff/tiber_kem.toml --release`: SIGNOFF PASS, 31 checks). It is the block as specified. Build
-it with `make signoff` or, for the database alone, `make final`.
-
-**Release 1.1** is commit 056d6cf, built by run r14 and signed off by run r15 (SIGNOFF PASS for
-signoff/tiber_kem_eco.toml, 32 checks, frozen 6 of 6). It adds axil_irq, INT_ENABLE (offset 0x14) and 570 spare
-cells in 57 clusters, as a functional ECO on release 1.0's routed database (runs/r14.rst). Build it with `make eco`
-and `make eco-views`.
-
-**Release 1.2** is not released yet. It adds WAIT_INDEX as a third interrupt source (INT_ENABLE bit 2) as a
-metal-only ECO on release 1.1's database: 10 spare cells in three clusters are wired on M1 to M4 with vias V1 to V3,
-and no cell and no shape from V4 up changes (run r16, runs/r16.rst). The commit that adds its rows to runs/signoff.csv
-carries the figures of its `--record` sign-off run (SIGNOFF PASS in func and shift, 29 checks passed, on the
-database of commit 99e8ecb's scripts); the `--release` run on that commit has not been made, and neither has
-one `make signoff` of all three releases together. Build it with `make eco12` and `make eco12-views`;
-signoff/tiber_kem_1_2.toml is its configuration, with a frozen table against release 1.1's final database.
-
-What is open, for every release: the SRAM macros are the platform's abstract models with a typical view only, so
-paths through them, the power and the IR drop are estimates; the kit has no LVS deck and no antenna rules, so lvs
-traced metal to pins and antenna was not judged; the views carry no on-chip variation; abutment with the neighbours
-is not checked; one control mutant (103 in 1.0, 105 in 1.1, 106 in 1.2) survives and is equivalent by reasoning
-only (runs/r13.rst). For release 1.2 also: its release run; the record run ran without the four [[rebuilt]] views,
-which were rebuilt beside it (the release run holds them); the router does not check corner spacing against held
-wiring, so the route stage relies on the router's own checker over the change area and on blockages; the sign-off
-drc sampled 159 of 792 windows. doc/integration.rst lists the open points in full.
+| Target | Specification | Release 2.0 (r18, not signed off) | Release 1.1 (r14, r15) |
+|---|---|---|---|
+| Decapsulation cycles at 4 lanes | at most 8,000 | 6,529 in the bench (172,300 per second) | 6,529 |
+| Bank read address to accumulator write | at most 7 cycles | 7 in the bench (RTL) | 7, RTL and final netlist |
+| Feedthrough, edge to edge | exactly 2 cycles | 2 in the bench (RTL) | 2, RTL and final netlist |
+| Interrupt latencies (axi_clk cycles) | as doc/interface.rst, Interrupt | 1 rise, 0 clear, 1 after an enable write, WAIT_INDEX 1 and 1 (RTL) | 1, 0, 1 (no WAIT_INDEX) |
+| Bench, coverage, mutants | pass, 90% of lines and branches | 16 of 16, 100% lines, 100% branches, mutants 30 of 30 and 20 of 20 | pass, 99.4% and 98.8%, 19 of 20 control mutants |
+| Gate-level runs, equivalence, RTL match, crossings | pass | not run | pass |
+| Cells and outline | about 98,000; 325.62 x 233.01 um | 106,315 after the post-route repair stage, 570 of them spares | 107,085 with 570 spares |
+| Setup at SS | met in func and shift | not met yet: -22.4 ps (TNS -41.4 ps) routed and extracted after the post-route repair stage, where r13 stood at -49.9 ps before its repair and fix stages | +10.2 ps, routed |
+| Hold at SS / TT / FF | met in func and shift | not met yet: +10.7 / -8.4 / -22.2 ps at the same point (r13: -19.6 ps at FF) | +15.2 / +11.5 / +10.6 ps |
+| Port registers near the mean clock arrival | within 44.4 ps | 35.9 ps at SS at the same point | 38.6 ps |
+| core_clk skew at SS / TT / FF | at most 88.9 ps | not met yet: 119.8 / 107.4 / 100.9 ps at the same point (r13: 120.1 ps at SS, 81.1 ps after its repair stage) | 81.2 / 56.3 / 51.8 ps |
+| Clock-pin slew, slew, capacitance, IR drop | 60 ps at TT; Liberty and SDC limits; 3% | not yet measured | met; IR 2.00% |
+| Routing, DRC, LVS | clean | 0 router violations after the post-route repair stage; sign-off not run | pass |
+| Scan shift | 16 chains | 16 of 16 after scan stitching (14,559 flops, chain 4 crosses to axi_clk) | 16 of 16 |
+| SLVT share | at most 35% | 0% at placement | 0% |
+| Bus plan, hand-off views | doc/bus_plan.rst; within 5 ps of flat timing | not yet measured | pass |
 
 ## Documents
 
@@ -85,18 +79,17 @@ The test command, which CI runs on every landing, is:
 
     make ci
 
-It runs the reference model's checks, the bench, coverage and mutants under the sign-off command, the flow through
-placement and scan stitching with the constraint, early, floorplan, four-state, scan shift and SLVT checks, and the
-patched benches and four-state checks of releases 1.1 and 1.2 (`make eco-bench eco-four-state eco12-bench
-eco12-four-state`). It took 17 min 25 s on a clean clone of commit 99e8ecb with an empty HOME, beside a sign-off run and the views
-of release 1.2.
+It runs the reference model's checks, the bench, coverage and mutants under the sign-off command, the four-state
+check, and the flow through placement and scan stitching with the constraint, early, floorplan, scan shift and SLVT
+checks. It took 19 min 7 s on a clean clone of commit f8f3b9d with an empty HOME, beside the flow's repair
+stage.
 
-`make signoff` builds all three releases to GDS with their views, runs each release's own checks on its routed
-design and then the three sign-off runs side by side, and fails if any of them fails. SIGNOFF_ARGS passes arguments
-to all three runs, and SIGNOFF_ARGS_1_0, SIGNOFF_ARGS_1_1 and SIGNOFF_ARGS_1_2 to one. A release is `signoff run
-CONFIGURATION --release` on the commit that carries the `--record` figures in runs/signoff.csv. Each flow and ECO
-stage runs again only when the content of its inputs changes; doc/integration.rst (Building) gives the stages,
-their stamps and their times.
+`make signoff` builds the block to GDS with its views (`make final`, `make views`), runs the own checks on the
+routed design and then `signoff run signoff/tiber_kem.toml` in both modes, and fails if either fails. SIGNOFF_ARGS
+passes arguments to the sign-off run. A release is `signoff run signoff/tiber_kem.toml --release` on the commit
+that carries the `--record` figures in runs/signoff.csv; the record there is still release 1.0's. Each flow stage
+runs again only when the content of its inputs changes; doc/integration.rst (Building) gives the stages, their
+stamps and their times.
 
 Tools that the project needs, all installed on the build machine: the `signoff` command (the project's sign-off),
 Verilator 5, Icarus Verilog 13, Yosys with read_slang, OpenROAD, KLayout, Python 3.11 and GNU make. The ASAP7
