@@ -431,6 +431,27 @@ on the worst setup path, which timed +13.9 ps without wires and missed by 19.5 p
 detailed route in the session that had stopped on DRT-1231 kept 234 violations on wires that the stage had not
 touched.
 
+Before its timing repair the fix stage also mends the clock sinks on the extracted wires (flow/clock_mend.tcl). Read
+on the repair stage's extraction in run r18, ten register clock pins of u_sparse_add were over the sign-off's 60 ps
+at TT (107 ps at the farthest), at the ends of clk_sparse leaf nets that run 65 to 110 um from their BUFx24
+drivers; one port register was 49.7 ps after the mean at SS, behind the BUFx4 that the repair round had given it
+before it split the tree net above; and the core_clk skew was 113.6 ps at SS, with 12 registers more than 55 ps
+after the mean (the scan lockup latch, which samples on the falling edge, at +78 ps) and 6 more than 30 ps before
+it. The stage therefore:
+
+- puts the register clock pins over 55 ps at TT, in clusters of 20 um, behind a BUFx4 at the cluster's centre;
+- takes out a repair-stage clock buffer ahead of a port register more than 38 ps after the mean, where the net
+  above it now gives its loads no more than 55 ps at TT;
+- moves any other register more than 55 ps after the mean at some corner (a port register: 38 ps) to the nearest
+  leaf net of the same clock gate, within 25 um of its driver (a port register: 40 um), whose registers arrive on
+  average between 20 ps before and 25 ps after the mean at every corner;
+- gives each register more than 30 ps before the mean a BUFx4 of its own.
+
+The SRAMs, which the tree clocks early on purpose, are left out. Timed without the new wires on r18's repair
+result, these 23 changes gave a core_clk skew of 84.2, 74.6 and 71.2 ps at SS, TT and FF, and port registers
+within 43.6 ps of the mean (before the 40 um reach for port registers was added); the stage's extraction after
+routing judges them.
+
 A net must not share its name with an instance. In r08 the trunk buffer and its net were both named
 core_clk_trunk14310, and the SPEF of the routed design then named the net's nodes like pins of the buffer:
 OpenSTA dropped the trunk's resistors with STA-1652 in the post-route repair, which read every core_clk register

@@ -46,21 +46,6 @@ foreach inst [$block getInsts] {
 }
 puts "fix: [dict size $slow_nets] nets with input pins over $slew_target ps of slew"
 
-set setup_met [expr {[worst slow max] >= 0}]
-set hold_met 1
-foreach corner $corners {
-  if {[worst $corner min] < 0} {
-    set hold_met 0
-  }
-}
-if {$setup_met && $hold_met && ![dict size $slow_nets]} {
-  puts "fix: setup, hold and slew met; nothing to mend"
-  file delete $out/fix_unrouted.odb
-  write_db $out/fix.odb
-  puts "fix: wrote $out/fix.odb"
-  exit
-}
-
 set original [cell_masters]
 set touched_nets {}
 global_route -start_incremental
@@ -120,6 +105,10 @@ dict for {name pins} $slow_nets {
   incr split
 }
 puts "fix: $split nets split"
+
+# Clock sinks over the slew limit or far from their clock's mean (flow/clock_mend.tcl)
+source flow/clock_mend.tcl
+mend_clock_sinks
 
 # Setup at SS, then hold at every corner, on the extracted wires. Setup is mended by sizing alone, which keeps every net and so the extracted wires of the path.
 # In the first trial of this stage, repair_timing also swapped the inputs of an AOI211 on the

@@ -116,7 +116,7 @@ repair_AFTER := eco
 repair_OUTPUTS := $(FLOW_OUT)/repair.odb
 
 # One more round on the extracted wires for the last misses
-fix_FILES := flow/fix.tcl flow/incremental.tcl flow/droute.tcl flow/droute.sh flow/extract.tcl flow/report.tcl flow/netnames.tcl flow/kit.tcl \
+fix_FILES := flow/fix.tcl flow/clock_mend.tcl flow/incremental.tcl flow/droute.tcl flow/droute.sh flow/extract.tcl flow/report.tcl flow/netnames.tcl flow/kit.tcl \
   $(FUNC_SDC)
 fix_VALUES := FLOW_HOME=$(FLOW_HOME) FIX_THREADS=$(FIX_THREADS)
 fix_AFTER := repair

@@ -33,7 +33,8 @@ buffers = [
 # Mark the cells of a later change, each as a dot on top of the unit colours. A database without
 # such cells draws no mark and no legend row for them.
 marks = [
-    ("eco", "cells added by the release 1.1 ECO", 0xe0007a, r"(eco_(?!filler)|eco_output_|axil_irq\$|u_csr\.int_enable)"),
+    ("eco", "cells added by the release 1.1 ECO", 0xe0007a, r"(eco_(?!filler)|eco_output_)"),
+    ("irq", "interrupt register and INT_ENABLE", 0xe0007a, r"(axil_irq\$|u_csr\.int_enable)"),
     ("spare", "spare cell clusters", 0x00a0e0, r"spare_\d+_"),
 ]
 
