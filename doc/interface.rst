@@ -345,12 +345,13 @@ Address bits 1:0 are ignored, and bits not listed read as 0. Reads of other offs
 offsets other than CONTROL are ignored with OKAY, and so is a CONTROL write with wstrb[0] at 0, also while the core
 is in reset.
 
-A CONTROL write is passed to the core. The core decides a CONTROL write at the ninth core_clk edge after its
-handshake (the later of AW and W), and BUSY rises at that edge for an accepted START. bvalid rises at the next
-axi_clk edge. A CONTROL write refused for a core reset is answered at the first axi_clk edge, from the second after
-its handshake, at which the core is in reset. Other writes are answered at the second axi_clk edge after their
-handshake, and a read at the first, with the values that the registers hold just before that edge. The core decides
-as follows:
+A CONTROL write with any of bits 2:0 set is passed to the core. The core decides a CONTROL write at the ninth
+core_clk edge after its handshake (the later of AW and W), and BUSY rises at that edge for an accepted START. bvalid
+rises at the next axi_clk edge. A CONTROL write refused for a core reset is answered at the first axi_clk edge, from
+the second after its handshake, at which the core is in reset. Other writes are answered at the second axi_clk edge
+after their handshake. So is a CONTROL write with bits 2:0 at 0, which is not passed to the core. It gets SLVERR if
+the core is in reset at that edge, and OKAY otherwise. A read is answered at the first axi_clk edge after its
+handshake. Each answer carries the values that the registers hold just before its edge. The core decides as follows:
 
 * The write gets SLVERR and has no effect if the core's flip-flops are in reset (edges E + 2 to R + 1) at an axi_clk
   edge from the second after its handshake until the core has decided it. A write taken in the last cycles of a core
@@ -360,7 +361,7 @@ as follows:
   Otherwise the write gets SLVERR and has no effect, its CLEAR bits included.
 * An accepted START clears DONE and MATCH and applies any CLEAR bits of the same write. The write gets OKAY.
 * CLEAR_DONE clears DONE and MATCH, and CLEAR_ERROR clears every ERROR bit. An event in the same cycle as a clear
-  wins. A write with only CLEAR bits, or with bits 2:0 at 0, gets OKAY.
+  wins. A write with only CLEAR bits gets OKAY.
 
 The response of a CONTROL write comes after its effect is visible in STATUS. DONE, MATCH and ERROR are held in the
 core, so a reset of the register file alone does not change them. They are cleared only by CONTROL or by a core
