@@ -1,20 +1,25 @@
 name,figure,value
 tiber_kem,bench_decap_cycles,6529
 tiber_kem,bench_feedthrough_cycles,2
+tiber_kem,bench_irq_clear_cycles,0
+tiber_kem,bench_irq_enable_cycles,1
+tiber_kem,bench_irq_set_cycles,1
+tiber_kem,bench_irq_wait_clear_cycles,1
+tiber_kem,bench_irq_wait_set_cycles,1
 tiber_kem,bench_lane_to_acc_cycles,7
-tiber_kem,cell_area_um2,15524.2
+tiber_kem,cell_area_um2,15659.9
 tiber_kem,core_area_um2,75270.6
 tiber_kem,decaps_per_second,172306
 tiber_kem,die_area_um2,75872.7
 tiber_kem,excepted_endpoints,0
 tiber_kem,exceptions,2
-tiber_kem,hold_slack_ns,0.010225
+tiber_kem,hold_slack_ns,0.009143
 tiber_kem,period_ns,0.8889
-tiber_kem,power_mw,155.24
-tiber_kem,setup_slack_ns,0.012461
-tiber_kem,synth_cells,98138
-tiber_kem,timed_endpoints,63978
-tiber_kem,wire_length_um,1.05398e+06
+tiber_kem,power_mw,154.824
+tiber_kem,setup_slack_ns,0.007211
+tiber_kem,synth_cells,99141
+tiber_kem,timed_endpoints,63996
+tiber_kem,wire_length_um,1.06795e+06
 tiber_kem_1_2,bench_decap_cycles,6529
 tiber_kem_1_2,bench_feedthrough_cycles,2
 tiber_kem_1_2,bench_irq_clear_cycles,0
