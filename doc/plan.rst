@@ -449,8 +449,11 @@ it. The stage therefore:
 
 The SRAMs, which the tree clocks early on purpose, are left out. Timed without the new wires on r18's repair
 result, these 23 changes gave a core_clk skew of 84.2, 74.6 and 71.2 ps at SS, TT and FF, and port registers
-within 43.6 ps of the mean (before the 40 um reach for port registers was added); the stage's extraction after
-routing judges them.
+within 43.6 ps of the mean (before the 40 um reach for port registers was added). Routed and extracted, they gave
+89.2, 74.0 and 70.6 ps and port registers within 43.4 ps (r18's final database, make clock-check). The latest
+registers at SS are then three of u_sparse_add.slot_index, 5.5 ps behind all others: they stand at x 93 um, 110 um
+west of the rest of the clk_sparse tree, and the slew mend put them behind a BUFx4 at the end of that branch, whose
+input sees 88 ps of slew at SS. Without them the skew is 83.7 ps.
 
 A net must not share its name with an instance. In r08 the trunk buffer and its net were both named
 core_clk_trunk14310, and the SPEF of the routed design then named the net's nodes like pins of the buffer:

@@ -171,11 +171,11 @@ routing and detailed routing. Area is the standard-cell area from the placement 
      - 0
      - 15,597
    * - r18
-     - Release 2.0: make final from an empty build on rtl/ with releases 1.1 and 1.2 folded in and the CONTROL handshake mends (commit 5786d8e, runs/r18.rst); spares added by the clock-tree stage
-     - Post-route repair stage (routed, 0 violations); the repair stage stopped in its second routing attempt; figures from the repair stage's extraction of eco.odb
-     - -22.4
-     - -41.4
-     - -22.2 (FF)
+     - Release 2.0: make final from an empty build on rtl/ with releases 1.1 and 1.2 folded in and the CONTROL handshake mends (commit 5786d8e, runs/r18.rst); spares added by the clock-tree stage; the fix stage's clock mends (commit 8efac2f)
+     - Final and GDS; views; own checks 6 of 8 (clock-check: skew 89.2 at SS, views-check: ld_tdata[40] hold 5.2 from flat); signoff run --record on commit e1e28e5: SIGNOFF PASS
+     - +7.2
+     - 0
+     - +9.1 (FF)
      - 0
      - 0
-     - 15,618
+     - 15,660

@@ -79,16 +79,82 @@ slew on upper tree nets), resized five clock drivers, took one hold cell out, an
 
 The first detailed route of the round stopped on DRT-1231 after 43 minutes, at 90% of its third pass with 201
 violations, on the D pin of u_product_b.g_lane[3].u_lane.word[59], as r13's first attempt had on another register
-pin. flow/droute.sh started the second attempt at 00:50. Its first pass ended at 3,083 violations, and the run was
-stopped during its second pass, before the stage had a routed result, so the skew after the split is not known.
-The next run restarts at the repair stage from eco.odb where this run's build folder is kept, and otherwise from
-an empty build folder.
+pin. The second attempt was stopped by the end of its session during its second pass. In the next session the build
+folder was still on the build machine with every stage up to eco fresh, and the second attempt was run again by
+hand: flow/droute.tcl with ROUTE_STAGE=repair on 8 threads, on the stage's unrouted database and the list of
+DRT-1231 cells of attempt 1, both unchanged since the stage had started (the stage's stamp named the same inputs).
+It routed in 51 min with 0 violations, and the stage was then stamped in flow.mk's format by hand.
 
-What was not run
-----------------
+On its own extraction (repair_after) the block stood at:
 
-- The rest of the repair stage, the fix and final stages, the views, the own checks on the routed design and the
-  sign-off command on release 2.0. Release 2.0 is not signed off.
-- The CI checks of the placed design (constraints, early, SLVT share, floorplan and scan, scan shift) were run once on
-  this run's build by hand (all pass) and then by the CI emulation on commit f8f3b9d (passed in 19 min 7 s).
-- The record in runs/signoff.csv is still release 1.0's; release 2.0 needs its own `--record` run.
+.. code-block:: text
+
+   repair_after: slow           -6.5        -10.1       12.9          0.0
+   repair_after: fast          173.1          0.0       -4.8         -8.3
+   repair_after: typical       129.4          0.0        7.1          0.0
+   repair_after: core_clk slow         396.3     431.8     509.8   113.6    898       49.7     1
+
+with g_lane[1].u_bank_s.rdata[19] 49.7 ps after the mean at SS (window 44.4 ps), ten u_sparse_add clock pins over
+60 ps at TT (107 ps at the farthest three) and a core_clk skew of 113.6 / 87.5 / 81.4 ps at SS / TT / FF.
+
+The fix stage
+-------------
+
+The fix stage now mends the clock sinks on the extracted wires before its timing repair (flow/clock_mend.tcl,
+commit 8efac2f): register clock pins over 55 ps at TT get a BUFx4 a cluster of 20 um, a port register behind a
+buffer of its own goes back to the net above when that net's loads stay under 55 ps, registers more than 55 ps after
+the mean (ports 38) move to the nearest leaf net of the same clock gate within 25 um (ports 40) whose registers lie
+near the mean at every corner, and registers more than 30 ps before the mean get a BUFx4 ahead of them. In r18 that
+gave 23 mends: four slew clusters, rdata[19] back on its upper net, 12 registers moved (among them scan_lockup_4,
+which samples on the falling edge, from +78 ps), six delayed. Two port registers, g_lane[0].u_bank_s.rdata[17] and
+g_lane[1].u_bank_s.rdata[14] at +43.5 and +42.6 ps, were left as they were, since no leaf net near the mean lay
+within 40 um. The timing repair then resized 13 cells for setup and added 288 hold buffers (fix_repaired: +11.7 ps
+at SS, +12.0 ps hold at FF, 106,708 cells). Its first detailed route stopped on DRT-1231 at the SE pin of
+u_bank_v.bank_wdata[117] after about 45 minutes, and the second routed 7,266 nets with 0 violations in 48 minutes.
+
+.. code-block:: text
+
+   fix_after: slow            7.2          0.0       23.5          0.0
+   fix_after: fast          173.5          0.0        9.1          0.0
+   fix_after: typical       129.7          0.0       16.4          0.0
+   fix_after: cells 106708, cell area 15660 um2, utilization 53.9%
+   clock    corner    min (ps) mean (ps)  max (ps)    skew  ports   port off  over
+   core_clk slow         402.3     432.1     491.5    89.2    898       43.4     0
+   core_clk fast         255.2     277.1     325.8    70.6    898       38.3     0
+   core_clk typical      310.2     334.0     384.2    74.0    898       40.4     0
+
+The final stage (fill, netlists, DEF, extraction) took 7.2 min and the GDS 22 s; make views with make views-check 15
+min, and the three model sessions each ran with one corner loaded. Stage times of this session: repair route 51 min,
+fix 9.1 min and its routes 112 min, final 7.2 min (build/flow/logs/stage_times.txt).
+
+Own checks on the final database
+--------------------------------
+
+make four-state, scan-shift-final, vt-share-final, floorplan-check-final and netlist-bench pass (netlist-bench 21
+of 21, both new interrupt latencies 1). make bus-plan-check passes 58 of 58 after make bus-plan-table RUN=r18
+renewed the stage-slack column (doc/bus_plan.rst). Two fail, and stand in signoff/pending:
+
+- make clock-check: core_clk skew 89.2 ps at SS against the plan's 88.9 ps (74.0 at TT, 70.6 at FF; mean insertion
+  432.1 ps against 550; SRAM clock slew 50.4 ps at TT against 60). The latest registers are
+  u_sparse_add.slot_index[2], [3] and [5] at 491.5 ps, 5.5 ps behind every other register: they stand at x 93 um,
+  110 um west of the rest of the clk_sparse tree, and the fix stage's slew mend put them behind a BUFx4 at the end
+  of that branch (88 ps of slew at its input at SS). Without those three the skew is 83.7 ps.
+- make views-check: at ld_tdata[40] the models' earliest input that meets hold differs from flat timing by -5.2,
+  -5.6 and -5.1 ps at SS, TT and FF, against 5 ps. Every other port group agrees within 4.3 ps. The port's input
+  buffer input419 has stood 62 um east of its pin since placement, so the port carries 14.6 fF of wire and a 100 ps
+  slew at SS from the constraints' BUFx2. Seven more input buffers stand 16 to 66 um from their pins, and the
+  output buffer of idx_tready 56 um.
+
+Both need a change to the layout. The views were committed as built (views/), with the miss listed.
+
+Sign-off
+--------
+
+`signoff run signoff/tiber_kem.toml -j 12 --record` on commit e1e28e5, from an empty HOME, took 81.6 min and gave
+SIGNOFF PASS (30 passed; frozen, antenna, levels and record not applicable). Figures: setup +7.2 ps at SS, hold +9.1
+ps at FF, 63,996 endpoints timed, clock-pin slew 53.4 ps at TT (60), port registers within 43.4 ps of the mean
+(44.4), power 154.8 mW at TT (109.6 mW of it the macros), static drop 1.76% on VDD and 1.53% on VSS, DRC on 159 of
+792 windows with 0 violations, 106,708 cells and 15,660 um2 of cell area. The run's 21 figures are in
+runs/signoff.csv and its worst paths in runs/worst_paths.txt. The faults marked release = true (five own checks with
+a planted fault) run only with --release, which was not run: it needs the record committed first, and it cannot pass
+while signoff/pending lists the two own checks above.
