@@ -455,6 +455,15 @@ registers at SS are then three of u_sparse_add.slot_index, 5.5 ps behind all oth
 west of the rest of the clk_sparse tree, and the slew mend put them behind a BUFx4 at the end of that branch, whose
 input sees 88 ps of slew at SS. Without them the skew is 83.7 ps.
 
+A last stage, mend, acts on the fixed database before the final stage (flow/mend.tcl). It moves every port buffer
+that stands more than 15 um from its pin to the pin, since a port that carries the wire to a distant buffer loads
+the neighbour's driver and is timed less exactly by the Liberty models (in r18 input419 stood 62 um from
+ld_tdata[40], which carried 14.6 fF). It resizes each clock buffer behind a register later than the earliest plus
+85.9 ps at SS (the skew target less 3 ps) to the buffer no wider than itself that clocks that register earliest
+with its clock pins within 55 ps at TT, in place, so that no other cell moves. It then reroutes what it changed, as
+the fix stage does. In run r19 it moved nine port buffers and resized the BUFx4 ahead of the three slot_index
+registers to a BUFx3, which brought the skew to 83.3 ps at SS.
+
 A net must not share its name with an instance. In r08 the trunk buffer and its net were both named
 core_clk_trunk14310, and the SPEF of the routed design then named the net's nodes like pins of the buffer:
 OpenSTA dropped the trunk's resistors with STA-1652 in the post-route repair, which read every core_clk register

@@ -3,7 +3,7 @@
 set corners {slow fast typical}
 source flow/kit.tcl
 set out $::env(FLOW_OUT)
-read_db $out/fix.odb
+read_db $out/mend.odb
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set reports $out/reports

@@ -33,7 +33,7 @@ FIX_THREADS := 8
 stage_time = /usr/bin/time -a -o $(FLOW_OUT)/logs/stage_times.txt -f "$(1) %e s"
 TIMED = $(call stage_time,$(@F))
 
-.PHONY: synth floorplan pdn place scan floorplan-check constraints-check placement-picture cts groute route eco repair fix final \
+.PHONY: synth floorplan pdn place scan floorplan-check constraints-check placement-picture cts groute route eco repair fix mend final \
   adopt-build flow-status FORCE
 
 synth: $(FLOW_OUT)/synth.v
@@ -47,6 +47,7 @@ route: $(FLOW_OUT)/route.odb
 eco: $(FLOW_OUT)/eco.odb
 repair: $(FLOW_OUT)/repair.odb
 fix: $(FLOW_OUT)/fix.odb
+mend: $(FLOW_OUT)/mend.odb
 final: $(FLOW_OUT)/final.gds
 
 # Stage inputs
@@ -122,9 +123,16 @@ fix_VALUES := FLOW_HOME=$(FLOW_HOME) FIX_THREADS=$(FIX_THREADS)
 fix_AFTER := repair
 fix_OUTPUTS := $(FLOW_OUT)/fix.odb
 
+# The last mends of port buffers and clock buffers, on the fixed database
+mend_FILES := flow/mend.tcl flow/incremental.tcl flow/droute.tcl flow/droute.sh flow/extract.tcl flow/report.tcl \
+  flow/netnames.tcl flow/kit.tcl $(FUNC_SDC)
+mend_VALUES := FLOW_HOME=$(FLOW_HOME) FIX_THREADS=$(FIX_THREADS)
+mend_AFTER := fix
+mend_OUTPUTS := $(FLOW_OUT)/mend.odb
+
 final_FILES := flow/final.tcl flow/report.tcl flow/netnames.tcl flow/kit.tcl $(FUNC_SDC)
 final_VALUES := FLOW_HOME=$(FLOW_HOME) ROUTE_THREADS=$(ROUTE_THREADS)
-final_AFTER := fix
+final_AFTER := mend
 final_OUTPUTS := $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.def $(FLOW_OUT)/final.v $(FLOW_OUT)/final.spef
 
 gds_FILES := $(FLOW_OUT)/klayout.lyt
@@ -132,7 +140,7 @@ gds_VALUES := FLOW_HOME=$(FLOW_HOME)
 gds_AFTER := final
 gds_OUTPUTS := $(FLOW_OUT)/final.gds
 
-FLOW_STAGES := synth floorplan pdn place scan cts groute route extract eco repair fix final gds
+FLOW_STAGES := synth floorplan pdn place scan cts groute route extract eco repair fix mend final gds
 STAMPS := $(FLOW_OUT)/stamps
 
 # List a stage's inputs, one hash a line
@@ -255,7 +263,13 @@ $(FLOW_OUT)/fix.odb: $(call stage_needs,fix) | $(FLOW_OUT)/repair.odb
 	$(call stage_time,fix_route) flow/droute.sh fix $(FIX_THREADS)
 	$(call stage_end,fix)
 
-$(final_OUTPUTS) &: $(call stage_needs,final) | $(FLOW_OUT)/fix.odb
+$(FLOW_OUT)/mend.odb: $(call stage_needs,mend) | $(FLOW_OUT)/fix.odb
+	$(call stage_begin,mend)
+	$(TIMED) openroad -no_init -no_splash -threads $(FIX_THREADS) -exit -log $(FLOW_OUT)/logs/mend.log flow/mend.tcl
+	$(call stage_time,mend_route) flow/droute.sh mend $(FIX_THREADS)
+	$(call stage_end,mend)
+
+$(final_OUTPUTS) &: $(call stage_needs,final) | $(FLOW_OUT)/mend.odb
 	$(call stage_begin,final)
 	$(call stage_time,final.odb) $(OPENROAD_ROUTE) -log $(FLOW_OUT)/logs/final.log flow/final.tcl
 	$(call stage_end,final)
