@@ -12,33 +12,33 @@ cycle.
 Buses
 -----
 
-The table gives every long bus of run r18 with its width, its registers from end to end, the layers that carry
+The table gives every long bus of run r19 with its width, its registers from end to end, the layers that carry
 most of its routed wire, and the worst setup slack of each stage at SS in the func mode, on extracted parasitics
 with 5% OCV. The first and last registers of a chain are its ends, and those between are its stations.
 
-.. csv-table:: Long buses of run r18
+.. csv-table:: Long buses of run r19
    :header: "Bus", "Width", "Registers from end to end", "Layers", "Stage slack at SS (ps)"
    :widths: 10, 6, 62, 8, 14
 
    "Lane A0", 128, "``g_lane[0].u_bank_{h,u}.rdata > u_product_a.g_lane[0].u_lane.station > u_product_a.g_lane[0].u_lane.word``", "M2-M4", "430, 316"
    "Lane A1", 128, "``g_lane[1].u_bank_{h,u}.rdata > u_product_a.g_lane[1].u_lane.station > u_product_a.g_lane[1].u_lane.word``", "M2-M4", "500, 256"
    "Lane A2", 128, "``g_lane[2].u_bank_{h,u}.rdata > u_product_a.g_lane[2].u_lane.station > u_product_a.g_lane[2].u_lane.word``", "M2-M4", "480, 351"
-   "Lane A3", 128, "``g_lane[3].u_bank_{h,u}.rdata > u_product_a.g_lane[3].u_lane.station > u_product_a.g_lane[3].u_lane.word``", "M2-M4", "460, 323"
-   "Lane B0", 128, "``g_lane[0].u_bank_s.rdata > u_product_b.g_lane[0].u_lane.station > u_product_b.g_lane[0].u_lane.word``", "M3-M6", "399, 145"
-   "Lane B1", 128, "``g_lane[1].u_bank_s.rdata > u_product_b.g_lane[1].u_lane.station > u_product_b.g_lane[1].u_lane.word``", "M3-M6", "462, 57"
+   "Lane A3", 128, "``g_lane[3].u_bank_{h,u}.rdata > u_product_a.g_lane[3].u_lane.station > u_product_a.g_lane[3].u_lane.word``", "M2-M4", "461, 323"
+   "Lane B0", 128, "``g_lane[0].u_bank_s.rdata > u_product_b.g_lane[0].u_lane.station > u_product_b.g_lane[0].u_lane.word``", "M3-M6", "398, 145"
+   "Lane B1", 128, "``g_lane[1].u_bank_s.rdata > u_product_b.g_lane[1].u_lane.station > u_product_b.g_lane[1].u_lane.word``", "M3-M6", "461, 57"
    "Lane B2", 128, "``g_lane[2].u_bank_s.rdata > u_product_b.g_lane[2].u_lane.station > u_product_b.g_lane[2].u_lane.word``", "M2-M4", "454, 355"
    "Lane B3", 128, "``g_lane[3].u_bank_s.rdata > u_product_b.g_lane[3].u_lane.station > u_product_b.g_lane[3].u_lane.word``", "M2-M4", "497, 222"
    "Source A", 128, "``u_bank_v.rdata, acc_a{0-1}_rdata > u_product_a.source_station > u_product_a.source_aligned``", "M3-M6", "261, 649"
-   "Source B", 128, "``acc_b{0-1}_rdata > u_product_b.source_station > u_product_b.source_aligned``", "M3-M5", "372, 479"
+   "Source B", 128, "``acc_b{0-1}_rdata > u_product_b.source_station > u_product_b.source_aligned``", "M3-M5", "371, 479"
    "Accumulator A", 128, "``u_product_a.g_lane[{0-3}].u_lane.word, u_product_a.source_aligned > u_product_a.sum > u_bank_acc_a{0-1}.bank_wdata > u_bank_acc_a{0-1}.g_sram.u_sram.u_macro``", "M3-M6", "493, 503, 484"
-   "Accumulator B", 128, "``u_product_b.g_lane[{0-3}].u_lane.word, u_product_b.source_aligned > u_product_b.sum > u_bank_acc_b{0-1}.bank_wdata > u_bank_acc_b{0-1}.g_sram.u_sram.u_macro``", "M3-M6", "364, 377, 604"
+   "Accumulator B", 128, "``u_product_b.g_lane[{0-3}].u_lane.word, u_product_b.source_aligned > u_product_b.sum > u_bank_acc_b{0-1}.bank_wdata > u_bank_acc_b{0-1}.g_sram.u_sram.u_macro``", "M3-M6", "364, 378, 604"
    "Load write", 128, "``g_lane[0].u_bank_h.req_wdata > g_lane[0].u_bank_{h,u,s}.bank_wdata, u_bank_v.bank_wdata > g_lane[{0-3}].u_bank_{h,u,s}.g_sram.u_sram.u_macro, u_bank_v.g_sram.u_sram.u_macro``", "M3-M6", "434, 122"
    "Decoder read", 128, "``acc_a{0-1}_rdata > u_rm_decoder.ones``", "M3-M7", "362"
    "Compare read", 128, "``acc_a{0-1}_rdata, g_lane[0].u_bank_u.rdata, acc_b{0-1}_rdata, u_bank_v.rdata > u_compare.partial_u, u_compare.partial_v``", "M3-M6", "256"
    "Index write", 64, "``idx_tdata (port) > u_index_if.beat_data > index_idx_wdata > u_bank_idx.bank_wdata > u_bank_idx.g_sram.u_sram.u_macro``", "M2-M4", "207, 672, 638, 501"
-   "Index read", 60, "``idx_rdata > u_ctrl.staged_index > pass_index > g_lane[{0-3}].u_bank_{h,u,s}.bank_addr``", "M2-M5", "160, 631, 265"
+   "Index read", 60, "``idx_rdata > u_ctrl.staged_index > pass_index > g_lane[{0-3}].u_bank_{h,u,s}.bank_addr``", "M2-M5", "160, 631, 264"
    "Result", 128, "``message > res_tdata > res_tdata (port)``", "M2-M4", "542, 377"
-   "Feedthrough", 265, "``ft_in_{data,tag,valid} (port) > u_feedthrough.entry_{data,tag,valid} > ft_out_{data,tag,valid} > ft_out_{data,tag,valid} (port)``", "M5-M7", "92, 323, 291"
+   "Feedthrough", 265, "``ft_in_{data,tag,valid} (port) > u_feedthrough.entry_{data,tag,valid} > ft_out_{data,tag,valid} > ft_out_{data,tag,valid} (port)``", "M5-M7", "91, 323, 291"
 
 The names are those of the routed netlist. Braces expand as in a shell, ``{0-3}`` to 0 through 3 and ``{h,u}`` to
 each name in turn, and "(port)" marks block pins. A stage's figure is the worst over all its bits, in the order of
@@ -91,6 +91,6 @@ layers, or when a stage's slack differs from the table by more than 10 ps. Its l
 RUN=rNN`` renews the slack column and the run's name from it; stations and layers are renewed by hand. make signoff runs it with the other checks of the routed design, and while it fails it stands in
 signoff/pending.
 
-The figures come from run r18 (the slack column was renewed from the check's log on its database, by
+The figures come from run r19 (the slack column was renewed from the check's log on its database, by
 checks/bus_plan_table.py). On r06 the flow's extraction (final.spef) and the sign-off command's SS extraction gave
 the same stage slacks.

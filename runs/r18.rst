@@ -158,3 +158,6 @@ ps at FF, 63,996 endpoints timed, clock-pin slew 53.4 ps at TT (60), port regist
 runs/signoff.csv and its worst paths in runs/worst_paths.txt. The faults marked release = true (five own checks with
 a planted fault) run only with --release, which was not run: it needs the record committed first, and it cannot pass
 while signoff/pending lists the two own checks above.
+
+Run r19 continues this build with a mend stage between the fix and final stages, which closes both own checks
+(runs/r19.rst).
