@@ -6,10 +6,11 @@ edges and its supply pins on M9. It runs on core_clk at 888.9 ps (1.125 GHz) and
 data port meets a register next to its pins. The feedthrough of the key-store DMA crosses the block from west to
 east in two register stages. The neighbours on those two edges abut the block and must match its pin order.
 
-Release 2.0 is laid out anew from the RTL. Its record sign-off run passed (run r18), but it is not released, since
-two of the project's own checks miss their targets (Open points). Outline, pins, power grid and budgets are those of
-release 1.1, except that axil_irq now sits at x 124.044 um, one pitch east of scan_out[15] (124.032 um in 1.1 and
-1.2). The scan chains are restitched (Scan). Figures in these notes come from run r18 where they name no run.
+Release 2.0 is laid out anew from the RTL (run r18, with the mend stage of run r19). Its record sign-off run gave
+SIGNOFF PASS (run r19), and its release run has not yet been made (Open points). Outline, pins, power grid and
+budgets are those of release 1.1, except that axil_irq now sits at x 124.044 um, one pitch east of scan_out[15]
+(124.032 um in 1.1 and 1.2). The scan chains are restitched (Scan). Figures in these notes come from run r19 where
+they name no run.
 
 Releases
 --------
@@ -35,9 +36,9 @@ Releases
      - INT_ENABLE bit 2 (WAIT_INDEX), by metal-only ECO on 1.1's spare cells
      - Record run passed (r16), not released
    * - 2.0
-     - e1e28e5
+     - d3fc3b2
      - The RTL of 1.2 with the two handshake mends below, laid out anew with its own spare cells
-     - Record run passed (r18), not released
+     - Record run SIGNOFF PASS (r19), not yet released
 
 Releases 1.0 to 1.2 carry two faults of the CONTROL handshake, which release 2.0 mends:
 
@@ -55,7 +56,7 @@ The origin is the lower left corner of the outline. A signal pin is a rectangle 
 0.024 um wide on M4 and M5 and 0.032 um wide on M6. The pins of a row follow the order in the table at a fixed
 pitch, and pin k of a row has its centre at the first position plus k times the pitch. North and south rows count
 from west to east, and east and west rows from south to north. The positions were read from the routed database of
-r06 and follow the pin order of the floorplan script; the LEF abstracts of r13 and r18 give the same positions,
+r06 and follow the pin order of the floorplan script; the LEF abstracts of r13 and r19 give the same positions,
 but for axil_irq (above).
 
 .. list-table::
@@ -170,7 +171,7 @@ pin and time the paths between the two clocks as synchronous paths. They assume 
 with 27 ps of setup and 8 ps of hold uncertainty, and any skew between the pins comes out of the crossing paths.
 
 The port budgets count from the mean clock arrival at the registers of the block, not from the clock pin. The chip
-tree must therefore be balanced against the insertion delay below (r18, make clock-check on the final database,
+tree must therefore be balanced against the insertion delay below (r19, make clock-check on the final database,
 mean over the registers, earliest and latest in parentheses). Inputs are timed as driven by a BUFx2_ASAP7_75t_L, clock pins included, and outputs with 5 fF.
 
 .. list-table::
@@ -181,13 +182,13 @@ mean over the registers, earliest and latest in parentheses). Inputs are timed a
      - TT (ps)
      - FF (ps)
    * - core_clk
-     - 432.1 (402.3 to 491.5)
-     - 334.0 (310.2 to 384.2)
-     - 277.1 (255.2 to 325.8)
+     - 432.1 (402.5 to 485.8)
+     - 334.0 (310.5 to 384.1)
+     - 277.1 (255.5 to 325.7)
    * - axi_clk
-     - 439.6 (436.7 to 442.5)
-     - 324.9 (322.1 to 327.5)
-     - 256.3 (253.6 to 258.9)
+     - 439.3 (436.4 to 442.1)
+     - 324.6 (321.9 to 327.3)
+     - 256.1 (253.4 to 258.7)
 
 Resets
 ------
@@ -334,23 +335,19 @@ pins on their edges and layers, obstructions on every layer, VDD and VSS on M9),
 SS, TT and FF, the final netlist with and without its physical-only cells, a SPEF for each corner (the kit has one
 set of RC rules, so the three are the same extraction) and the SDC of each mode. Each model is written in a session
 of its own corner, from the functional constraints without their driving cells. The LEF and the Liberty models of
-r18 are committed under views/. make views-update renews them after make views-check has passed; those of r18 were
-copied by hand, since the check misses at one port (below).
+r19 are committed under views/, and make views-update renews them after make views-check has passed.
 
 make views-check reads each model back into OpenSTA against the functional constraints and compares its port timing
-with flat timing of the block at the same corner. On r13, as on r12, r09 and r08, every port group agreed within
-5 ps without derates. On r18 every port agrees within 4.3 ps but ld_tdata[40], whose earliest input that meets hold
-is 5.2, 5.6 and 5.1 ps earlier in the model than in flat timing at SS, TT and FF. Its input buffer stands 62 um
-from its pin, so that port carries 14.6 fF of wire and, from the constraints' BUFx2, a 100 ps slew at SS. Add that
-margin to hold at the chip level on ld_tdata[40]. Two limits of the models matter at every port (figures from make
-views-check on r18):
+with flat timing of the block at the same corner. On r19 every port group agrees within 1.9 ps without derates. On
+r18, before the mend stage moved the input buffer of ld_tdata[40] from 62 um away to its pin, that port differed by
+up to 5.6 ps. Two limits of the models matter at the chip level (figures from make views-check on r19):
 
 - The setup and hold arcs carry no on-chip variation of the block's own clock tree and input paths. With the 5%
   derates of the functional constraints, the models allow input arrivals up to 38 ps later (setup) and 37 ps earlier
-  (hold) than flat timing at SS, 29 and 27 ps at TT and 22 ps each at FF. Add that margin to the paths into the
+  (hold) than flat timing at SS, 29 and 27 ps at TT and 25 and 22 ps at FF. Add that margin to the paths into the
   block, or time the block flat.
-- Only the latest clock-to-output change is kept, so the earliest output change comes out up to 35 ps later than
-  flat timing at SS, 25 ps at TT and 19 ps at FF (without derates). Hold at the chip level on paths from the block's
+- Only the latest clock-to-output change is kept, so the earliest output change comes out up to 36 ps later than
+  flat timing at SS, 26 ps at TT and 21 ps at FF (without derates). Hold at the chip level on paths from the block's
   outputs is optimistic by that much.
 
 build/views/check/comparison.rst holds the full table of each corner.
@@ -446,11 +443,12 @@ builds of releases 1.1 and 1.2 run at commit ced2dd2 (make eco, eco-views, eco12
        33, detailed routing 65, the post-route repair 77 min (12 threads), the repair stage's detailed route 51 min
        (its other parts were not timed in one piece, since its second route was run by hand), the fix stage 9.1 and
        its routes 112 min, of which about 45 went to an attempt stopped by DRT-1231 (8 threads), the final stage 7.2
-       and the GDS 0.4 min, the views with make views-check 15 min. Detailed routing needs 37 GB and the repair and
-       fix stages 35 to 38 GB on 8 threads (runs/r18.rst)
+       and the GDS 0.4 min, the views with make views-check 15 min. In r19 the mend stage's detailed route took
+       43 min (its OpenROAD session 17 min on 2 threads), the final stage and the views as in r18. Detailed routing
+       needs 37 GB and the repair, fix and mend stages 35 to 38 GB on 8 threads (runs/r18.rst, runs/r19.rst)
    * - Sign-off
-     - Each full sign-off run took 82 to 135 minutes (runs/r13.rst, runs/r15.rst, runs/r16.rst, runs/r18.rst), with
-       9 to 13 GB of memory
+     - Each full sign-off run took 81 to 135 minutes (runs/r13.rst, runs/r15.rst, runs/r16.rst, runs/r18.rst,
+       runs/r19.rst), with 9 to 13 GB of memory
 
 Figures that rest on the SRAM model
 -----------------------------------
@@ -460,24 +458,17 @@ view only. It serves the SS, TT and FF analyses with a 10% derate on the macros 
 path into or out of a macro is an estimate at each corner (a read costs 218 ps in the typical view and 240 ps with
 the derate). No port path touches a macro, and the port budgets do not rest on this model. The power of the macros
 is the specification's estimate on the abstract models, 3 mW for each 256x128 and 1.5 mW for the 256x64. The power
-of r18 (154.8 mW at TT on the workload of the testbench, 109.6 mW of it the macros, in the sign-off run) and the
+of r19 (154.8 mW at TT on the workload of the testbench, 109.6 mW of it the macros, in the sign-off run) and the
 static drop computed at that power (1.76% on VDD, 1.53% on VSS) are therefore estimates too.
 
 Open points
 -----------
 
-Release 2.0 (commit e1e28e5, run r18) passed the sign-off command's record run (SIGNOFF PASS, its figures in
-runs/signoff.csv), but it is not released. Two own checks on its final database miss their targets and stand in
-signoff/pending, so make signoff fails and the release run, which also plants faults in the own checks, has not
-been run:
-
-- core_clk skew 89.2 ps at SS against the plan's 88.9 ps (Clocks). Three u_sparse_add.slot_index registers, at
-  x 93 um, far west of the rest of their gated tree, arrive 5.5 ps after every other register; without them the
-  skew is 83.7 ps. The sign-off command's port window and clock-pin slew pass.
-- The Liberty models' hold at ld_tdata[40] differs from flat timing by up to 5.6 ps against 5 ps (Views).
-
-Until then release 1.1 is the last released design, with the two handshake faults described under Releases. The
-points below hold for release 2.0 as well.
+Release 2.0 (commit d3fc3b2, run r19) passed the sign-off command's record run (SIGNOFF PASS, its figures in
+runs/signoff.csv), and every own check passes on its final database with signoff/pending empty. It is not yet
+released: the release run, which also plants faults in the own checks, runs on the commit that carries the record
+and has not been run. Until then release 1.1 is the last released design, with the two handshake faults described
+under Releases. The points below hold for release 2.0 as well.
 
 Release 1.0 (commit b6f6789) is signed off by run r13: the sign-off command's release run passed in the func and
 shift modes, after a make signoff from an empty build folder whose own checks all passed, and signoff/pending is

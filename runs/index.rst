@@ -179,3 +179,12 @@ routing and detailed routing. Area is the standard-cell area from the placement 
      - 0
      - 0
      - 15,660
+   * - r19
+     - Release 2.0 continued on r18's build: the mend stage (nine port buffers to their pins, one clock buffer resized, commit d3fc3b2, runs/r19.rst)
+     - Final and GDS; views; own checks 8 of 8; signoff run --record on commit d3fc3b2: SIGNOFF PASS
+     - +7.2
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 15,660

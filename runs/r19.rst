@@ -58,3 +58,18 @@ checks/own_checks.sh with the eight checks of make signoff, on the final databas
   12) and netlist-bench pass.
 
 signoff/pending is empty.
+
+Sign-off
+--------
+
+`signoff run signoff/tiber_kem.toml -j 12 --record` on commit d3fc3b2, from an empty HOME, took 80.7 min and gave
+SIGNOFF PASS (30 passed; frozen, antenna, levels and record not applicable). Figures: setup +7.2 ps at SS, hold
++8.6 ps at FF, clock-pin slew 53.4 ps at TT (60), port registers within 43.5 ps of the mean (44.4), power 154.8 mW
+at TT (109.6 mW of it the macros), static drop 1.76% on VDD and 1.53% on VSS, DRC on 159 of 792 windows with 0
+violations, coverage 100% of lines and branches, mutants 30 of 30 and 20 of 20, gate-level runs from three random
+starts and all ones. The run's 21 figures replace r18's in runs/signoff.csv, and its worst paths are in
+runs/worst_paths.txt. A CI emulation (.ci/run on a clean clone of commit e5fc329 with an empty HOME, at low priority
+beside this run) passed in 23 min 32 s.
+
+The release run (`--release`, which also runs the five own checks with a planted fault) needs this record
+committed first and was not run in this session, so release 2.0 is not yet released.

@@ -13,10 +13,10 @@ tiber_kem,decaps_per_second,172306
 tiber_kem,die_area_um2,75872.7
 tiber_kem,excepted_endpoints,0
 tiber_kem,exceptions,2
-tiber_kem,hold_slack_ns,0.009143
+tiber_kem,hold_slack_ns,0.008639
 tiber_kem,period_ns,0.8889
 tiber_kem,power_mw,154.824
-tiber_kem,setup_slack_ns,0.007211
+tiber_kem,setup_slack_ns,0.007206
 tiber_kem,synth_cells,99141
 tiber_kem,timed_endpoints,63996
 tiber_kem,wire_length_um,1.06795e+06
