@@ -28,7 +28,9 @@ runs are named by their plusargs (for example ``+test=errors``).
      - serious
      - Each lane has a valid flag from the fixed weight. An idle lane still reads and delivers zero. y takes 18
        words.
-     - ``+test=padding``: random nonzero padding in y, r1, r2 and e, match 1.
+     - ``+test=padding``: random nonzero padding in y, r1, r2 and e, match 1; and padding above 17,668 in every
+       padding slot (17,669 in y slot 66 and in slot 75 of r1, r2 and e), so y stays valid, no range error is set
+       and match is 1.
    * - DR-3
      - A Hadamard transform of bit sums leaves 192 in the first coefficient, so index 0 wins every symbol.
      - serious

@@ -192,6 +192,11 @@ def build_cases():
     y_slots = key.y + [rng.randrange(1, 0x10000) for _ in range(hqc.Y_SLOTS - hqc.WEIGHT_Y)]
     add("padding", "Honest, with random nonzero values in y slots 66 to 71 and in slot 75 of r1, r2 and e.",
         key, u, v, y_slots, modify=lambda streams: fill_padding(streams, rng))
+    y_slots = key.y + [hqc.N, hqc.N + 1, 24000, 0x7FFF, hqc.N | 0x8000, 0xFFFF]
+    add("padding_range", "Honest, with a position above 17668 in every padding slot: y slots 66 to 71 hold "
+        "17669, 17670, 24000, 32767, 17669 with bit 15 set and 65535, and slot 75 of r1, r2 and e holds "
+        "17669. Padding is ignored, so y is valid, no range error is set and match is 1.",
+        key, u, v, y_slots, modify=set_padding(hqc.N))
 
     # RM ties and noise
     key = hqc.keygen(150)
@@ -290,6 +295,13 @@ def replace_slot(stream, slot, value):
 def fill_padding(streams, rng):
     for slots in streams:
         slots[hqc.WEIGHT_R] = rng.randrange(1, 0x10000)
+
+
+def set_padding(value):
+    def modify(streams):
+        for slots in streams:
+            slots[hqc.WEIGHT_R] = value
+    return modify
 
 
 def set_bit15(streams):

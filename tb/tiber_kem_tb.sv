@@ -2509,8 +2509,8 @@ module tiber_kem_tb;
   endtask
 
   task automatic test_padding();
-    string cases [5];
-    cases = '{"padding", "slot_bit15", "repeat_index", "rm_noise", "rm_ties"};
+    string cases [6];
+    cases = '{"padding", "padding_range", "slot_bit15", "repeat_index", "rm_noise", "rm_ties"};
     enable_interrupt(2'b01);
     foreach (cases[c]) begin
       run_case(cases[c]);
