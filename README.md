@@ -42,7 +42,9 @@ run at commit ced2dd2 (`make eco eco-views eco12 eco12-views` there, on the data
 
 Release 2.0's figures come from run r19 on commit d3fc3b2: the sign-off command's record run on the final database
 where it measures a figure, and otherwise the flow's final reports (hold at TT) and the own checks on the same
-database (runs/r19.rst). Release 1.1, the last released design, has the figures of runs r13 to r15 (r13 for
+database (runs/r19.rst). Commit c0870a1 adds the bench case padding_range (a position above 17,668 in every padding
+slot of y, r1, r2 and e) and changes no RTL; `make function THREADS=8` on it gave bench 16 of 16, lines 1094 of
+1094, branches 439 of 439 and mutants 30 of 30 and 20 of 20, the figures of the table's bench row. Release 1.1, the last released design, has the figures of runs r13 to r15 (r13 for
 everything that its ECO left as it was).
 
 | Target | Specification | Release 2.0 (r19) | Release 1.1 (r14, r15) |
